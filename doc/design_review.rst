@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before any RTL was written, from the requirements and
+the plan alone. Each finding below came with a concrete failing case, and the
+specification (``doc/plan.rst``, ``doc/interface.rst``) carries its fix. A
+second reading of the plan later added the cases S1 to S5. The last column
+names the test or run that covers each one; ``bench:NAME`` is a run of the
+top-level testbench and ``model:NAME`` a unit test of the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - With one bank more than lanes, lanes that finish beams together wait
+       about 58 cycles for a bank. The schedule has no slack, so two aligned
+       lanes fall to about 263 cycles a sample, and three lanes drift onto one
+       delay line and complete beams out of order.
+     - blocker
+     - 2 x ``READ_LANES`` banks bound in turn at hand-out, next steering entry
+       prefetched so a lane never idles at a pair or job boundary, retirement
+       in hand-out order, two synthesis result slots.
+     - bench:workload prints ``sample_interval_cycles`` (512 / ``READ_LANES``
+       expected)
+   * - R2
+     - A swap applied at a frame start releases table writes into the old
+       page while the old frame's last beams still read it, so one beam mixes
+       two tables.
+     - major
+     - Jobs in flight counted per page; the swap stays pending, and writes
+       are rejected, until no job on the old page is left.
+     - bench:swap
+   * - R3
+     - Software swaps with the element stream idle and then writes the table.
+       The write waited for a frame boundary that never came, and the port
+       hung.
+     - major
+     - A swap with nothing in flight completes at once, writes are never held,
+       and a write to the page in use is acknowledged without effect and
+       flagged.
+     - bench:swap (idle swap, longest ``reg_ack`` wait)
+   * - R4
+     - Bins 8 to 15 lie below zero frequency, but the raw bin tag turned bin 15
+       by 15 steps instead of -1, so elements with different fine delays
+       mis-steer the upper half of the band.
+     - minor
+     - Signed subband index in the rotator and the model.
+     - model:fine delay of half a sample against a delayed signal; bench
+       compares with the model
+   * - R5
+     - A registered ``m_beam_tready`` is a cycle late, so the output stage loses
+       a beat, repeats one or withdraws ``m_beam_tvalid``.
+     - major
+     - ``m_beam_tready`` drives the output load enable directly, and
+       ``s_elem_tready`` comes from a register with a skid entry.
+     - bench:backpressure (protocol assertions on both streams)
+   * - R6
+     - After a swap to page 1, a clk_dsp reset alone sent frames back to page
+       0 with random entries, and a random coarse delay above 432 read samples
+       being overwritten.
+     - major
+     - Requested page and run bit kept in the clk_reg register file, coarse
+       delay clamped to 432 and flagged, sticky flag for a clk_dsp reset.
+     - bench:reset_dsp, bench:extremes
+   * - R7
+     - The 450 um middle band would have held the lanes, FFT, rotator and
+       accumulators at about 91% density while the other bands held little.
+     - major
+     - FFT, rotator, accumulators and synthesis moved to the north band.
+     - first placement: density map and congestion (runs/)
+   * - R8
+     - Two macro columns, margins and a 450 um band need 1,901 um, while 56%
+       utilization gives 1,845 to 1,916 um, so the band can shrink to 394 um.
+     - major
+     - Every macro and band position computed from the outline by the
+       floorplan script, and the outline sized from the placed area after scan.
+     - floorplan check script at each outline
+   * - R9
+     - SRAM input hold is about 1.06 ns slow and 0.40 ns fast at real slews, so
+       a 0.3 ns clock offset alone leaves -0.47 ns and -0.15 ns.
+     - minor
+     - Offset stated at each corner and one delay cell at each driven SRAM
+       input.
+     - hold reports at both corners after the clock tree and after routing
+   * - R10
+     - One budget for every port hid that the beam stream leaves 4.93 ns (base)
+       and 3.73 ns (revision), and that a port buffer sits on every port path.
+     - minor
+     - Port table lists the four budgets with the port buffer counted.
+     - sign-off timing of both revisions
+   * - S1
+     - ``rst_dsp_n`` falls just after an edge on which the steering table is
+       accessed and clears the registers at its pins inside the macro's hold
+       window. An entry can be damaged and is never reloaded.
+     - major
+     - The steering table unit and the clk_dsp half of the bridge take a
+       reset whose assertion is synchronized to ``clk_dsp``, so their
+       registers change only just after an edge.
+     - bench:reset_dsp (table read back after a reset in mid-traffic); the
+       clear path is timed as a clocked path at sign-off
+   * - S2
+     - A frame-parity term in the rotator without a counterpart in the
+       synthesis bank makes odd subbands cancel in the overlap-add.
+     - major
+     - No parity term. Both banks index their points from the window start.
+     - model:odd-bin tone; bench compares with the model
+   * - S3
+     - With all banks full and a complete frame waiting to start, no frame
+       is being read, so the write limit did not apply and samples still needed
+       were overwritten.
+     - major
+     - The write limit counts from the oldest frame not completely read,
+       frames waiting to start included.
+     - bench:backpressure (long stall ending at a frame boundary)
+   * - S4
+     - After a stop and restart the fill count still marked old samples as
+       valid, so beams summed samples from before and after the stop.
+     - major
+     - Sample-time count and history flags cleared once the datapath has
+       stopped, and writing restarts at element 0.
+     - bench:restart
+   * - S5
+     - A reset of one side of the register bridge cleared address, data or
+       read-data registers that the other side was still using, so a write
+       stored zeros or a read returned zero.
+     - major
+     - The bridge's held registers are never reset and are loaded only when
+       an access starts or its read completes.
+     - bench:reset_both (reset swept over the cycles of a table transfer)
