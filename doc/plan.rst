@@ -206,7 +206,9 @@ Rotator
 Accumulator
     A[b][k] is the exact sum of Z over the eight elements of beam b (23 bits,
     no overflow is possible). The inverse transform input is
-    Y[k] = SAT(R(A[b][k], 3), 20), the mean over the elements.
+    Y[k] = SAT(R(A[b][k], 1), 20). A shift of 3 (the mean) would leave the
+    coherent beam gain at 0.34, because 16-bit tables can not make up the
+    two bits.
 
 Inverse FFT
     The same FFT with real and imaginary parts swapped at its input and at its
@@ -233,11 +235,28 @@ Output
     samples each, oldest first.
 
 The prototype and the synthesis window are designed together in
-``model/tables.py`` so that a steered beam of eight coherent elements comes
-out at the elements' amplitude. The model's unit tests check the bank's
-reconstruction, the signed subband index with a half-sample fine delay against
-a directly delayed signal, and the odd-bin tone case described under Design
-notes.
+``model/tables.py``:
+
+* h is a 64-tap Kaiser-windowed sinc (cutoff 0.035 cycle per sample,
+  beta 6) with its two centre taps at 32767. Its stopband starts at 1/16
+  cycle per sample, 46 dB down.
+* g is solved by least squares against the rounded h, weighing the
+  reconstruction conditions of the overlap-add against the energy of g above
+  1/16 cycle per sample. It is symmetric, with its stopband 41 dB down. The
+  rounded pair reconstructs with 0.08% ripple and 0.09% aliasing.
+* A steered beam of eight coherent elements comes out at sum(h g) / 2^33 =
+  0.9 times the elements' amplitude, delayed by 56 samples plus the steering
+  delay. We stay below 1 because the partial sums of the overlap-add
+  overshoot the final value by up to 7.6% (g has negative lobes), and the
+  16-bit history would saturate on full-scale tones. At 0.9 the inverse
+  transform input peaks at 93% of its range.
+
+The model's unit tests check the bank's reconstruction, the signed subband
+index with a half-sample fine delay against a directly delayed signal, and the
+odd-bin tone case described under Design notes. A fine delay is exact only at
+bin centres, because each subband gets one phase. Between centres the phase
+error reaches about 5% of the amplitude for half a sample, and
+no test bounds it.
 
 Steering arithmetic for software
 --------------------------------
