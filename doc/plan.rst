@@ -172,8 +172,12 @@ FFT
        saturated as in stage 2), X(k3 = 1) = R(g1[0] + v, 1) and
        X(k3 = 3) = R(g1[0] - v, 1).
 
-    The output of group (k1, k2) at k3 is bin k = k1 + 2 k2 + 4 k3. No other
-    step saturates, because each rounded butterfly keeps 20 bits.
+    The output of group (k1, k2) at k3 is bin k = k1 + 2 k2 + 4 k3. Every
+    butterfly output is also clamped, SAT(R(., 1), 20), because a difference
+    of two full-scale values of opposite sign rounds to 2^19 (p = 2^19 - 1,
+    q = -2^19). Inverse inputs at the limits reach that case. The saturated
+    negation of -j never acts, because the value it turns is always a rounded
+    difference and never -2^19, but it stays in the flow graph.
 
 Rotator
     For bin k of pair (b, e), the signed subband index is s = k for k < 8 and

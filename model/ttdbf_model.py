@@ -70,8 +70,8 @@ def steering_entry(total_delay_samples, carrier_cycles_per_sample):
 
 def _butterfly(first, second):
     return (
-        (rnd(first[0] + second[0], 1), rnd(first[1] + second[1], 1)),
-        (rnd(first[0] - second[0], 1), rnd(first[1] - second[1], 1)),
+        (sat(rnd(first[0] + second[0], 1), 20), sat(rnd(first[1] + second[1], 1), 20)),
+        (sat(rnd(first[0] - second[0], 1), 20), sat(rnd(first[1] - second[1], 1), 20)),
     )
 
 
