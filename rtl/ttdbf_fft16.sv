@@ -1,0 +1,424 @@
+// Shared 16-point radix-2^2 FFT with its input arbiter, for lane bursts and inverse transforms.
+module ttdbf_fft16
+  import ttdbf_pkg::*;
+  import ttdbf_tables_pkg::*;
+#(
+  parameter int LANES = READ_LANES
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+
+  input  logic [LANES-1:0]                 fwd_valid,
+  output logic [LANES-1:0]                 fwd_ready,
+  input  logic [LANES-1:0][17:0]           fwd_real,
+  input  logic [LANES-1:0][17:0]           fwd_imag,
+  input  logic [LANES-1:0][BANK_BITS-1:0]  fwd_bank,
+  input  logic [LANES-1:0][2:0]            fwd_beam,
+  input  logic [LANES-1:0][15:0]           fwd_carrier,
+  input  logic [LANES-1:0][15:0]           fwd_step,
+  input  logic [LANES-1:0]                 fwd_first,
+  input  logic [LANES-1:0]                 fwd_last,
+
+  input  logic                             inv_valid,
+  output logic                             inv_ready,
+  input  logic signed [19:0]               inv_real,
+  input  logic signed [19:0]               inv_imag,
+  input  logic [2:0]                       inv_beam,
+
+  output logic                             bin_valid,
+  output logic [3:0]                       bin_index,
+  output logic signed [19:0]               bin_real,
+  output logic signed [19:0]               bin_imag,
+  output logic [BANK_BITS-1:0]             bin_bank,
+  output logic [2:0]                       bin_beam,
+  output logic [15:0]                      bin_carrier,
+  output logic [15:0]                      bin_step,
+  output logic                             bin_first,
+  output logic                             bin_last,
+
+  output logic                             ifft_valid,
+  output logic [3:0]                       ifft_index,
+  output logic signed [19:0]               ifft_real,
+  output logic signed [19:0]               ifft_imag,
+  output logic [2:0]                       ifft_beam,
+  output logic                             ifft_pending   // an inverse burst is granted or inside the pipeline
+);
+
+  localparam int TAG_BITS = 1 + BANK_BITS + 3 + 16 + 16 + 1 + 1;
+
+  // R(p + x + carry - 1, 1) on 20-bit operands, 21 bits wide
+  function automatic logic signed [20:0] halve(input logic signed [19:0] p,
+                                               input logic signed [19:0] x,
+                                               input logic [1:0] carry);
+    logic signed [21:0] wide_p;
+    logic signed [21:0] wide_x;
+    logic signed [21:0] wide_carry;
+    logic signed [21:0] total;
+    wide_p = 22'(p);
+    wide_x = 22'(x);
+    wide_carry = {20'd0, carry};
+    total = wide_p + wide_x + wide_carry;
+    return 21'(total >>> 1);
+  endfunction
+
+  function automatic logic signed [19:0] saturate(input logic signed [20:0] value);
+    if (value[20] != value[19])
+      return {value[20], {19{!value[20]}}};
+    return value[19:0];
+  endfunction
+
+  function automatic logic [3:0] reverse(input logic [3:0] value);
+    return {value[0], value[1], value[2], value[3]};
+  endfunction
+
+  // INPUT ARBITER
+  // Ready comes from registers, so a grant is decided one cycle ahead of the first point.
+  // At the end of a burst its own source is left out, because its valid still belongs to
+  // the point being taken.
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+
+  logic [LANES-1:0]     lane_grant;
+  logic                 inverse_grant;
+  logic [LANE_BITS-1:0] last_lane;
+  logic [3:0]           point_count;
+  logic                 transfer;
+  logic                 burst_end;
+  logic                 decide;
+  logic [LANES-1:0]     lane_eligible;
+  logic [LANES-1:0]     lane_later;
+  logic                 pick_inverse;
+  logic                 pick_lane;
+  logic [LANE_BITS-1:0] picked_lane;
+
+  assign transfer = inverse_grant ? inv_valid : |(lane_grant & fwd_valid);
+  assign burst_end = transfer && point_count == 4'd15;
+  assign decide = !(inverse_grant || |lane_grant) || burst_end;
+
+  always_comb begin
+    lane_eligible = fwd_valid & ~(burst_end ? lane_grant : '0);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_later[lane] = lane_eligible[lane] && LANE_BITS'(lane) > last_lane;
+    pick_inverse = inv_valid && !(burst_end && inverse_grant);
+    pick_lane = 1'b0;
+    picked_lane = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (lane_eligible[lane]) begin
+        pick_lane = 1'b1;
+        picked_lane = LANE_BITS'(lane);
+      end
+    end
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (lane_later[lane])
+        picked_lane = LANE_BITS'(lane);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_grant <= '0;
+      inverse_grant <= 1'b0;
+      last_lane <= '0;
+      point_count <= 4'd0;
+    end else begin
+      if (decide) begin
+        inverse_grant <= pick_inverse;
+        for (int lane = 0; lane < LANES; lane++)
+          lane_grant[lane] <= !pick_inverse && pick_lane && picked_lane == LANE_BITS'(lane);
+        if (!pick_inverse && pick_lane)
+          last_lane <= picked_lane;
+      end
+      if (transfer)
+        point_count <= point_count + 4'd1;
+    end
+  end
+
+  assign fwd_ready = lane_grant;
+  assign inv_ready = inverse_grant;
+
+  // INPUT SELECT
+  // Forward points enter as 4 u, inverse points with real and imaginary parts swapped.
+  logic signed [19:0]  select_real;
+  logic signed [19:0]  select_imag;
+  logic [TAG_BITS-1:0] select_tags;
+
+  always_comb begin
+    select_real = inv_imag;
+    select_imag = inv_real;
+    select_tags = {1'b1, {BANK_BITS{1'b0}}, inv_beam, 34'd0};
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_grant[lane]) begin
+        select_real = {fwd_real[lane], 2'b00};
+        select_imag = {fwd_imag[lane], 2'b00};
+        select_tags = {1'b0, fwd_bank[lane], fwd_beam[lane], fwd_carrier[lane], fwd_step[lane],
+                       fwd_first[lane], fwd_last[lane]};
+      end
+    end
+  end
+
+  // BURST TAGS
+  // Point 0 of a burst leaves the pipeline 23 cycles after it enters and bursts are at least
+  // 16 cycles apart, so at most two bursts wait here for their output.
+  logic [TAG_BITS-1:0] tag_queue [2];
+  logic                tag_write;
+  logic                tag_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_write <= 1'b0;
+    end else if (transfer && point_count == 4'd0) begin
+      tag_write <= !tag_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer && point_count == 4'd0)
+      tag_queue[tag_write] <= select_tags;
+  end
+
+  // INPUT REGISTER
+  logic               input_valid;
+  logic [3:0]         input_index;
+  logic signed [19:0] input_real;
+  logic signed [19:0] input_imag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      input_valid <= 1'b0;
+    else
+      input_valid <= transfer;
+  end
+
+  always_ff @(posedge clk) begin
+    input_index <= point_count;
+    input_real <= select_real;
+    input_imag <= select_imag;
+  end
+
+  // BUTTERFLY STAGES
+  // Stage s pairs points 8 >> s apart in a single-path delay feedback loop. The delay line
+  // shifts every cycle, so a point always meets its partner whatever the gap between bursts.
+  logic               stage_in_valid [4];
+  logic [3:0]         stage_in_index [4];
+  logic signed [19:0] stage_in_real [4];
+  logic signed [19:0] stage_in_imag [4];
+  logic               stage_out_valid [4];
+  logic [3:0]         stage_out_index [4];
+  logic signed [19:0] stage_out_real [4];
+  logic signed [19:0] stage_out_imag [4];
+  logic               stage_next_valid [4];
+  logic [3:0]         stage_next_index [4];
+
+  for (genvar stage = 0; stage < 4; stage++) begin : g_stage
+    localparam int DELAY = 8 >> stage;
+    localparam int PAIR_BIT = 3 - stage;
+    localparam int ROTATE_BIT = (stage == 0) ? 3 : PAIR_BIT + 1;
+    localparam bit ROTATE = (stage == 1) || (stage == 3);
+
+    logic signed [19:0] delay_real [DELAY];
+    logic signed [19:0] delay_imag [DELAY];
+    logic [DELAY-1:0]   delay_pending;   // entry holds a difference still to be sent
+
+    logic               second;
+    logic               minus_j;
+    logic signed [19:0] p_real;
+    logic signed [19:0] p_imag;
+    logic signed [19:0] q_real;
+    logic signed [19:0] q_imag;
+    logic signed [19:0] sum_real;
+    logic signed [19:0] sum_imag;
+    logic signed [19:0] difference_real;
+    logic signed [19:0] difference_imag;
+    logic signed [19:0] next_real;
+    logic signed [19:0] next_imag;
+    logic               next_valid;
+    logic [3:0]         next_index;
+    logic               out_valid;
+    logic [3:0]         out_index;
+    logic signed [19:0] out_real;
+    logic signed [19:0] out_imag;
+
+    assign second = stage_in_valid[stage] && stage_in_index[stage][PAIR_BIT];
+    assign minus_j = ROTATE && stage_in_index[stage][ROTATE_BIT];
+    assign p_real = delay_real[DELAY-1];
+    assign p_imag = delay_imag[DELAY-1];
+    assign q_real = stage_in_real[stage];
+    assign q_imag = stage_in_imag[stage];
+
+    // Sums stay inside 20 bits. Only p - q with p at the positive and q at the negative limit
+    // overflows, so the differences saturate. A point turned by -j is always a rounded
+    // difference, which never reaches -2^19, so -j q = (Im q, -Re q) needs no saturation.
+    assign sum_real = 20'(halve(p_real, minus_j ? q_imag : q_real, 2'd1));
+    assign difference_real = saturate(halve(p_real, minus_j ? ~q_imag : ~q_real, 2'd2));
+    assign sum_imag = 20'(halve(p_imag, minus_j ? ~q_real : q_imag, minus_j ? 2'd2 : 2'd1));
+    assign difference_imag = minus_j ? 20'(halve(p_imag, q_real, 2'd1))
+                                     : saturate(halve(p_imag, ~q_imag, 2'd2));
+
+    assign next_real = second ? sum_real : p_real;
+    assign next_imag = second ? sum_imag : p_imag;
+    assign next_valid = second || delay_pending[DELAY-1];
+    assign next_index = out_index + 4'(next_valid);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        delay_pending <= '0;
+        out_valid <= 1'b0;
+        out_index <= 4'd15;
+      end else begin
+        delay_pending <= DELAY'({delay_pending, second});
+        out_valid <= next_valid;
+        out_index <= next_index;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      delay_real[0] <= second ? difference_real : q_real;
+      delay_imag[0] <= second ? difference_imag : q_imag;
+      for (int slot = 1; slot < DELAY; slot++) begin
+        delay_real[slot] <= delay_real[slot-1];
+        delay_imag[slot] <= delay_imag[slot-1];
+      end
+      out_real <= next_real;
+      out_imag <= next_imag;
+    end
+
+    assign stage_next_valid[stage] = next_valid;
+    assign stage_next_index[stage] = next_index;
+    assign stage_out_valid[stage] = out_valid;
+    assign stage_out_index[stage] = out_index;
+    assign stage_out_real[stage] = out_real;
+    assign stage_out_imag[stage] = out_imag;
+  end
+
+  // TWIDDLE
+  // Three products instead of four. With m1 = C (Re z + Im z), m2 = Re z (C + S) and
+  // m3 = Im z (C - S), Re t = m1 - m3 and Im t = m1 - m2 are exactly those of z (C - jS).
+  logic [3:0]         exponent;
+  logic signed [15:0] twiddle_cosine;
+  logic signed [15:0] twiddle_sum;          // C + S
+  logic signed [15:0] twiddle_difference;   // C - S
+  logic signed [20:0] factor_sum;
+  logic signed [19:0] factor_real;
+  logic signed [19:0] factor_imag;
+  logic [3:0]         twiddle_valid;
+  logic [3:0]         twiddle_index;
+  logic signed [36:0] sum_cosine;
+  logic signed [35:0] real_sum;
+  logic signed [35:0] imag_difference;
+  logic signed [37:0] rotated_real;
+  logic signed [37:0] rotated_imag;
+  logic signed [19:0] twiddled_real;
+  logic signed [19:0] twiddled_imag;
+  logic signed [19:0] twiddle_out_real;
+  logic signed [19:0] twiddle_out_imag;
+
+  assign exponent = stage_out_index[1][1:0] * {stage_out_index[1][2], stage_out_index[1][3]};
+
+  always_ff @(posedge clk) begin
+    twiddle_cosine <= twiddle_cos(exponent);
+    twiddle_sum <= twiddle_cos(exponent) + twiddle_sin(exponent);
+    twiddle_difference <= twiddle_cos(exponent) - twiddle_sin(exponent);
+    factor_sum <= 21'(stage_out_real[1]) + 21'(stage_out_imag[1]);
+    factor_real <= stage_out_real[1];
+    factor_imag <= stage_out_imag[1];
+  end
+
+  ttdbf_mult #(.A_WIDTH(21), .B_WIDTH(16)) u_sum_cosine (
+    .clk, .a(factor_sum), .b(twiddle_cosine), .product(sum_cosine)
+  );
+  ttdbf_mult #(.A_WIDTH(20), .B_WIDTH(16)) u_real_sum (
+    .clk, .a(factor_real), .b(twiddle_sum), .product(real_sum)
+  );
+  ttdbf_mult #(.A_WIDTH(20), .B_WIDTH(16)) u_imag_difference (
+    .clk, .a(factor_imag), .b(twiddle_difference), .product(imag_difference)
+  );
+
+  assign rotated_real = 38'(sum_cosine) - 38'(imag_difference) + 38'sd8192;
+  assign rotated_imag = 38'(sum_cosine) - 38'(real_sum) + 38'sd8192;
+
+  // W^e z stays below 2^20 in size, so 21 bits hold the rounded value before saturation.
+  assign twiddled_real = saturate(21'(rotated_real >>> 14));
+  assign twiddled_imag = saturate(21'(rotated_imag >>> 14));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      twiddle_valid <= 4'b0000;
+      twiddle_index <= 4'd15;
+    end else begin
+      twiddle_valid <= {twiddle_valid[2:0], stage_out_valid[1]};
+      if (twiddle_valid[2])
+        twiddle_index <= twiddle_index + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    twiddle_out_real <= twiddled_real;
+    twiddle_out_imag <= twiddled_imag;
+  end
+
+  // STAGE LINKS
+  assign stage_in_valid[0] = input_valid;
+  assign stage_in_index[0] = input_index;
+  assign stage_in_real[0] = input_real;
+  assign stage_in_imag[0] = input_imag;
+
+  assign stage_in_valid[1] = stage_out_valid[0];
+  assign stage_in_index[1] = stage_out_index[0];
+  assign stage_in_real[1] = stage_out_real[0];
+  assign stage_in_imag[1] = stage_out_imag[0];
+
+  assign stage_in_valid[2] = twiddle_valid[3];
+  assign stage_in_index[2] = twiddle_index;
+  assign stage_in_real[2] = twiddle_out_real;
+  assign stage_in_imag[2] = twiddle_out_imag;
+
+  assign stage_in_valid[3] = stage_out_valid[2];
+  assign stage_in_index[3] = stage_out_index[2];
+  assign stage_in_real[3] = stage_out_real[2];
+  assign stage_in_imag[3] = stage_out_imag[2];
+
+  // OUTPUT
+  // Points leave in bit-reversed order. Inverse points swap real and imaginary parts back.
+  logic [TAG_BITS-1:0] output_tags;
+  logic [TAG_BITS-1:0] next_tags;
+  logic                output_start;
+  logic                output_inverse;
+  logic [1:0]          inverse_count;   // inverse bursts between input and output
+
+  assign output_start = stage_next_valid[3] && stage_next_index[3] == 4'd0;
+  assign next_tags = output_start ? tag_queue[tag_read] : output_tags;
+  assign output_inverse = next_tags[TAG_BITS-1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_read <= 1'b0;
+      bin_valid <= 1'b0;
+      ifft_valid <= 1'b0;
+      inverse_count <= 2'd0;
+    end else begin
+      if (output_start)
+        tag_read <= !tag_read;
+      bin_valid <= stage_next_valid[3] && !output_inverse;
+      ifft_valid <= stage_next_valid[3] && output_inverse;
+      inverse_count <= inverse_count
+                       + 2'(inverse_grant && transfer && point_count == 4'd0)
+                       - 2'(ifft_valid && stage_out_index[3] == 4'd15);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_start)
+      output_tags <= tag_queue[tag_read];
+  end
+
+  assign {bin_bank, bin_beam, bin_carrier, bin_step, bin_first, bin_last} = output_tags[TAG_BITS-2:0];
+  assign bin_index = reverse(stage_out_index[3]);
+  assign bin_real = stage_out_real[3];
+  assign bin_imag = stage_out_imag[3];
+
+  assign ifft_beam = output_tags[TAG_BITS-2-BANK_BITS -: 3];
+  assign ifft_index = reverse(stage_out_index[3]);
+  assign ifft_real = stage_out_imag[3];
+  assign ifft_imag = stage_out_real[3];
+  assign ifft_pending = inverse_grant || inverse_count != 2'd0;
+
+endmodule
