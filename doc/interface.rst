@@ -150,7 +150,8 @@ The page in use is ``CTRL.PAGE``. The dispatcher takes it at the start of each
 frame, and every job of that frame reads that page.
 
 * A swap is requested by writing the other value to ``CTRL.PAGE``. It is pending
-  while any job handed out on the old page has not finished its reads. With
+  while any job handed out on the old page has not finished its reads, or a
+  frame started on the old page still has beams to hand out. With
   nothing in flight it completes at once (``SWAP_PENDING`` falls within 8
   ``clk_reg`` cycles of the write's acknowledge).
 * A low-word table write takes effect only if its page is not ``CTRL.PAGE``

@@ -41,8 +41,12 @@ One frame needs 64 pairs x 64 reads = 4,096 delay-line reads. With
 ``READ_LANES`` lanes reading one sample each per cycle a frame takes
 4,096 / ``READ_LANES`` cycles, so the block accepts one sample per element
 every 512 / ``READ_LANES`` cycles. ``READ_LANES`` is set in ``rtl/ttdbf_pkg.sv``
-and may be 1, 2 or 3. We build with 2, which gives 256 cycles per sample and
-449 kS/s per element at 115 MHz.
+and may be 1, 2 or 3. It was planned at 2 (256 cycles per sample, 449 kS/s per
+element at 115 MHz) and is set to 1, which gives 512 cycles per sample and
+224.6 kS/s. The first synthesis gave 61,900 cells without buffers at two lanes
+and 47,100 at one lane, against the plan's estimate of 32,000, so one lane is
+the nearest (sizing record in ``runs/``). The RTL and the testbench work at any
+of the three counts.
 
 The schedule has no slack, so a lane reads in every cycle:
 
@@ -66,7 +70,8 @@ The schedule has no slack, so a lane reads in every cycle:
   r + 48 for branch r = 0 to 15, so one branch sum completes every four reads.
 
 The shared FFT carries 64 forward and 8 inverse transforms a frame, 1,152
-points. That is 56% of its cycles with two lanes and 84% with three. Inverse
+points. That is 28% of its cycles with one lane, 56% with two and 84% with
+three. Inverse
 transforms have priority at its input, and the lanes share the rest in turn.
 A lane double-buffers its 16 branch sums, so each burst has 64 cycles to
 start, and the worst wait is 16 cycles behind an inverse transform plus 16

@@ -198,14 +198,16 @@ module ttdbf_dispatch
     if (!rst_n) begin
       page_jobs[0] <= 3'd0;
       page_jobs[1] <= 3'd0;
-      page_busy <= 2'b00;
     end else begin
       page_jobs[0] <= page_jobs_next[0];
       page_jobs[1] <= page_jobs_next[1];
-      page_busy[0] <= page_jobs_next[0] != 3'd0;
-      page_busy[1] <= page_jobs_next[1] != 3'd0;
     end
   end
+
+  // A frame whose later beams wait for a bank still reads its page, so a
+  // partly handed-out frame keeps its page busy as well.
+  assign page_busy[0] = page_jobs[0] != 3'd0 || (next_beam != 3'd0 && !frame_page);
+  assign page_busy[1] = page_jobs[1] != 3'd0 || (next_beam != 3'd0 && frame_page);
 
   // STOP DETECTION
   // The quiet condition must hold in two cycles in a row, to cover the one

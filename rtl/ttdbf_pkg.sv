@@ -1,7 +1,7 @@
 // Sizes and constants used across the beamformer units.
 package ttdbf_pkg;
 
-  localparam int READ_LANES = 2;
+  localparam int READ_LANES = 1;
   localparam int BANKS = 2 * READ_LANES;
   localparam int BANK_BITS = 3;
   localparam int MAX_DELAY = 432;

@@ -8,9 +8,6 @@ module ttdbf_tb;
   localparam logic [8:0] ADDR_STATUS = 9'h001;
   localparam logic [8:0] ADDR_INFO = 9'h002;
 
-  localparam int RUN = 0;
-  localparam int PAGE = 1;
-
   localparam int SWAP_PENDING = 0;
   localparam int ACTIVE = 1;
   localparam int DSP_IN_RESET = 2;
@@ -28,7 +25,6 @@ module ttdbf_tb;
   localparam int SYNC_CYCLES = 2;
   localparam int SWAP_IDLE_CYCLES = 8;
   localparam int FRAME_BEATS = 64;
-  localparam int MAX_DELAY = 432;
 
   // VECTOR MEMORIES
   localparam int IN_SLOT = 8192;
@@ -51,7 +47,7 @@ module ttdbf_tb;
   longint reg_cycle;
   realtime dsp_rise;
   realtime reg_rise;
-  realtime dsp_release;                     // last rising edge of rst_dsp_n
+  realtime dsp_release;                     // when the bench last released rst_dsp_n
   realtime reg_release;
 
   // PORTS
@@ -96,7 +92,7 @@ module ttdbf_tb;
     .scan_out(scan_out)
   );
 
-  // RUN STATE
+  // TEST STATE
   string test_name;
   int seed;
   int failures;

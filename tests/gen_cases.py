@@ -56,6 +56,8 @@ PAGE_DELAYS = [
 
 # Entries that leave the steering arithmetic: (page, beam, element) -> (coarse delay, reserved)
 SPECIAL = {
+    (0, 3, 0): (MAX_DELAY, None),
+    (0, 6, 4): (511, None),
     (0, 5, 2): (511, None),
     (0, 2, 6): (433, None),
     (0, 1, 3): (None, 0x55),
@@ -65,12 +67,12 @@ SPECIAL = {
 }
 
 
-def build_table():
+def build_table(scale=1.0):
     table = []
     for page in range(2):
         for beam in range(BEAMS):
             for element in range(ELEMENTS):
-                entry = model.steering_entry(PAGE_DELAYS[page][beam][element], CARRIER)
+                entry = model.steering_entry(scale * PAGE_DELAYS[page][beam][element], CARRIER)
                 delay, reserved = SPECIAL.get((page, beam, element), (None, None))
                 if delay is not None or reserved is not None:
                     entry = model.pack_entry(
@@ -87,6 +89,7 @@ def check_table(table):
         delays = [entry & 0x1FF for entry in table[page * 64:page * 64 + 64]]
         assert 0 in delays and MAX_DELAY in delays, "each page needs coarse delays 0 and 432"
         assert any(delay > MAX_DELAY for delay in delays) == (page == 0), "only page 0 may clamp"
+    return table
 
 
 # ELEMENT SAMPLES
@@ -165,8 +168,7 @@ def main():
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     folder = Path(parser.parse_args().out)
 
-    table = build_table()
-    check_table(table)
+    table = check_table(build_table())
 
     # Long traffic on one page, for the workload, stalls and mid-traffic resets
     steady = make_samples(72, seed=11, loud=range(40, 46), square=range(30, 36))
@@ -178,11 +180,14 @@ def main():
     write_case(folder / "restart", table, restart,
                [run_model(restart, table, [page] * 16) for page in range(2)])
 
-    # One variant for each frame that may be the first on page 1
+    # One variant for each frame that may be the first on page 1. The delays
+    # are scaled down so that every beam reads samples within these 20 frames,
+    # and a table write that reached a frame in flight would show.
+    swap_table = build_table(scale=0.1)
     swap = make_samples(20, seed=37)
-    variants = [run_model(swap, table, [0] * first + [1] * (20 - first))
+    variants = [run_model(swap, swap_table, [0] * first + [1] * (20 - first))
                 for first in range(SWAP_FIRST, SWAP_LAST + 1)]
-    write_case(folder / "swap", table, swap, variants, SWAP_FIRST, SWAP_FRAME)
+    write_case(folder / "swap", swap_table, swap, variants, SWAP_FIRST, SWAP_FRAME)
 
 
 if __name__ == "__main__":
