@@ -1,0 +1,19 @@
+# The detailed placer keeps cells that belong to no group out of every region, so buffers, ties and tree cells that
+# global placement or repair put inside a region join its group before each legalization.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    foreach region [$block getRegions] {
+      set box [lindex [$region getBoundaries] 0]
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "GUIDES cells joined $joined"
+}

@@ -1,0 +1,29 @@
+source flow/config.tcl
+read_db $build_dir/3_place.odb
+set block [ord::get_db_block]
+
+# A delay line turned by 90 degrees
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $delay_line_master} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R90
+    $inst setPlacementStatus FIRM
+    break
+  }
+}
+
+# A flop inside the history SRAM's keep-out, with its scan input cut
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    [$inst findITerm SCD] disconnect
+    break
+  }
+}
+set history [lindex [get_cells -hier -filter "ref_name == $history_master"] 0]
+set box [[$block findInst [get_full_name $history]] getBBox]
+$inst setLocation [$box xMin] [expr {[$box yMin] - [ord::microns_to_dbu 4.0]}]
+
+# An element pin on the south edge
+place_pin -pin_name s_elem_tvalid -layer Metal2 -location {300 0} -pin_size {0.3 0.6} -force_to_die_boundary
+
+write_db $build_dir/fault/3_place.odb
