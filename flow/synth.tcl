@@ -32,7 +32,8 @@ hierarchy -check -top $design_top
 
 # GENERIC SYNTHESIS
 synth -flatten -top $design_top -run :fine
-synth -top $design_top -run fine:check
+# Carry chains get a Kogge-Stone lookahead in place of the ripple default, which misses the clock on wide adders.
+synth -top $design_top -run fine:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
 opt -purge

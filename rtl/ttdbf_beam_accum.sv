@@ -27,6 +27,23 @@ module ttdbf_beam_accum
   input  logic                 slot_release
 );
 
+  // Carry-select sum modulo 2^40. Each byte is added for both carries in, so no ripple
+  // chain is longer than eight bits, because the mapper would otherwise leave a long ripple.
+  function automatic logic [39:0] add_select(input logic [39:0] x, input logic [39:0] y);
+    logic [39:0] total;
+    logic        carry;
+    logic [8:0]  without_carry;
+    logic [8:0]  with_carry;
+    carry = 1'b0;
+    for (int base = 0; base < 40; base += 8) begin
+      without_carry = {1'b0, x[base +: 8]} + {1'b0, y[base +: 8]};
+      with_carry = {1'b0, x[base +: 8]} + {1'b0, y[base +: 8]} + 9'd1;
+      total[base +: 8] = carry ? with_carry[7:0] : without_carry[7:0];
+      carry = carry ? with_carry[8] : without_carry[8];
+    end
+    return total;
+  endfunction
+
   // BIN STORE
   logic signed [22:0] sum_real [BANKS][16];
   logic signed [22:0] sum_imag [BANKS][16];
@@ -88,8 +105,8 @@ module ttdbf_beam_accum
       assert (rot_bank != add_bank || rot_bin != add_bin);
   end
 
-  assign new_real = add_first ? 23'(add_real) : add_old_real + 23'(add_real);
-  assign new_imag = add_first ? 23'(add_imag) : add_old_imag + 23'(add_imag);
+  assign new_real = add_first ? 23'(add_real) : 23'(add_select(40'(add_old_real), 40'(add_real)));
+  assign new_imag = add_first ? 23'(add_imag) : 23'(add_select(40'(add_old_imag), 40'(add_imag)));
 
   // Every bin of a bank has its own clock gate, so a point clocks only the
   // 46 flops that it writes and the store needs no load multiplexers.
@@ -254,8 +271,8 @@ module ttdbf_beam_accum
   end
 
   // Rounding and clamp to 20 bits
-  assign shifted_real = (read_real + 23'sd1) >>> 1;
-  assign shifted_imag = (read_imag + 23'sd1) >>> 1;
+  assign shifted_real = 23'(add_select(40'(read_real), 40'd1) >> 1);
+  assign shifted_imag = 23'(add_select(40'(read_imag), 40'd1) >> 1);
   assign rounded_real = saturate(shifted_real);
   assign rounded_imag = saturate(shifted_imag);
 

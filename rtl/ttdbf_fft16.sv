@@ -46,19 +46,35 @@ module ttdbf_fft16
 
   localparam int TAG_BITS = 1 + BANK_BITS + 3 + 16 + 16 + 1 + 1;
 
+  // Carry-select sum modulo 2^40. Each byte is added for both carries in, so no ripple
+  // chain is longer than eight bits, because the mapper would otherwise leave a 20-bit ripple.
+  function automatic logic [39:0] add_select(input logic [39:0] x, input logic [39:0] y);
+    logic [39:0] total;
+    logic        carry;
+    logic [8:0]  without_carry;
+    logic [8:0]  with_carry;
+    carry = 1'b0;
+    for (int base = 0; base < 40; base += 8) begin
+      without_carry = {1'b0, x[base +: 8]} + {1'b0, y[base +: 8]};
+      with_carry = {1'b0, x[base +: 8]} + {1'b0, y[base +: 8]} + 9'd1;
+      total[base +: 8] = carry ? with_carry[7:0] : without_carry[7:0];
+      carry = carry ? with_carry[8] : without_carry[8];
+    end
+    return total;
+  endfunction
+
+  function automatic logic [39:0] add_three(input logic [39:0] x, input logic [39:0] y,
+                                            input logic [39:0] z);
+    return add_select(x ^ y ^ z, ((x & y) | (x & z) | (y & z)) << 1);
+  endfunction
+
   // R(p + x + carry - 1, 1) on 20-bit operands, 21 bits wide
   function automatic logic signed [20:0] halve(input logic signed [19:0] p,
                                                input logic signed [19:0] x,
                                                input logic [1:0] carry);
-    logic signed [21:0] wide_p;
-    logic signed [21:0] wide_x;
-    logic signed [21:0] wide_carry;
-    logic signed [21:0] total;
-    wide_p = 22'(p);
-    wide_x = 22'(x);
-    wide_carry = {20'd0, carry};
-    total = wide_p + wide_x + wide_carry;
-    return 21'(total >>> 1);
+    logic [39:0] total;
+    total = add_three(40'(p), 40'(x), {38'd0, carry});
+    return total[21:1];
   endfunction
 
   function automatic logic signed [19:0] saturate(input logic signed [20:0] value);
@@ -156,7 +172,7 @@ module ttdbf_fft16
   end
 
   // BURST TAGS
-  // Point 0 of a burst leaves the pipeline 23 cycles after it enters and bursts are at least
+  // Point 0 of a burst leaves the pipeline 24 cycles after it enters and bursts are at least
   // 16 cycles apart, so at most two bursts wait here for their output.
   logic [TAG_BITS-1:0] tag_queue [2];
   logic                tag_write;
@@ -299,15 +315,15 @@ module ttdbf_fft16
   logic signed [20:0] factor_sum;
   logic signed [19:0] factor_real;
   logic signed [19:0] factor_imag;
-  logic [3:0]         twiddle_valid;
+  logic [4:0]         twiddle_valid;
   logic [3:0]         twiddle_index;
   logic signed [36:0] sum_cosine;
   logic signed [35:0] real_sum;
   logic signed [35:0] imag_difference;
-  logic signed [37:0] rotated_real;
-  logic signed [37:0] rotated_imag;
-  logic signed [19:0] twiddled_real;
-  logic signed [19:0] twiddled_imag;
+  logic [39:0]        rotated_real;
+  logic [39:0]        rotated_imag;
+  logic signed [20:0] rounded_real;
+  logic signed [20:0] rounded_imag;
   logic signed [19:0] twiddle_out_real;
   logic signed [19:0] twiddle_out_imag;
 
@@ -332,27 +348,28 @@ module ttdbf_fft16
     .clk, .a(factor_imag), .b(twiddle_difference), .product(imag_difference)
   );
 
-  assign rotated_real = 38'(sum_cosine) - 38'(imag_difference) + 38'sd8192;
-  assign rotated_imag = 38'(sum_cosine) - 38'(real_sum) + 38'sd8192;
-
-  // W^e z stays below 2^20 in size, so 21 bits hold the rounded value before saturation.
-  assign twiddled_real = saturate(21'(rotated_real >>> 14));
-  assign twiddled_imag = saturate(21'(rotated_imag >>> 14));
+  // The products are combined with the rounding term in one cycle and saturated in the next,
+  // so the twiddle takes five cycles. A subtrahend enters as its complement plus one.
+  assign rotated_real = add_three(40'(sum_cosine), ~40'(imag_difference), 40'd8193);
+  assign rotated_imag = add_three(40'(sum_cosine), ~40'(real_sum), 40'd8193);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      twiddle_valid <= 4'b0000;
+      twiddle_valid <= 5'b00000;
       twiddle_index <= 4'd15;
     end else begin
-      twiddle_valid <= {twiddle_valid[2:0], stage_out_valid[1]};
-      if (twiddle_valid[2])
+      twiddle_valid <= {twiddle_valid[3:0], stage_out_valid[1]};
+      if (twiddle_valid[3])
         twiddle_index <= twiddle_index + 4'd1;
     end
   end
 
+  // W^e z stays below 2^20 in size, so 21 bits hold the rounded value before saturation.
   always_ff @(posedge clk) begin
-    twiddle_out_real <= twiddled_real;
-    twiddle_out_imag <= twiddled_imag;
+    rounded_real <= rotated_real[34:14];
+    rounded_imag <= rotated_imag[34:14];
+    twiddle_out_real <= saturate(rounded_real);
+    twiddle_out_imag <= saturate(rounded_imag);
   end
 
   // STAGE LINKS
@@ -366,7 +383,7 @@ module ttdbf_fft16
   assign stage_in_real[1] = stage_out_real[0];
   assign stage_in_imag[1] = stage_out_imag[0];
 
-  assign stage_in_valid[2] = twiddle_valid[3];
+  assign stage_in_valid[2] = twiddle_valid[4];
   assign stage_in_index[2] = twiddle_index;
   assign stage_in_real[2] = twiddle_out_real;
   assign stage_in_imag[2] = twiddle_out_imag;

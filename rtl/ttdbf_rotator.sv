@@ -29,8 +29,30 @@ module ttdbf_rotator
 
   localparam int TAG_BITS = 4 + BANK_BITS + 3 + 1 + 1;
 
-  logic [5:0]          valid_line;   // one bit per pipeline stage
-  logic [TAG_BITS-1:0] tag_line [6];
+  logic [6:0]          valid_line;   // one bit per pipeline stage
+  logic [TAG_BITS-1:0] tag_line [7];
+
+  // Carry-select sum modulo 2^40. Each byte is added for both carries in, so no ripple
+  // chain is longer than eight bits, because the mapper would otherwise leave a 38-bit ripple.
+  function automatic logic [39:0] add_select(input logic [39:0] x, input logic [39:0] y);
+    logic [39:0] total;
+    logic        carry;
+    logic [8:0]  without_carry;
+    logic [8:0]  with_carry;
+    carry = 1'b0;
+    for (int base = 0; base < 40; base += 8) begin
+      without_carry = {1'b0, x[base +: 8]} + {1'b0, y[base +: 8]};
+      with_carry = {1'b0, x[base +: 8]} + {1'b0, y[base +: 8]} + 9'd1;
+      total[base +: 8] = carry ? with_carry[7:0] : without_carry[7:0];
+      carry = carry ? with_carry[8] : without_carry[8];
+    end
+    return total;
+  endfunction
+
+  function automatic logic [39:0] add_three(input logic [39:0] x, input logic [39:0] y,
+                                            input logic [39:0] z);
+    return add_select(x ^ y ^ z, ((x & y) | (x & z) | (y & z)) << 1);
+  endfunction
 
   // PHASE
   // The bin index read as a 4-bit signed number is the subband index s. Adding 32 before
@@ -123,15 +145,19 @@ module ttdbf_rotator
   );
 
   // ROUND AND SATURATE
-  logic signed [37:0] turned_real;
-  logic signed [37:0] turned_imag;
+  // The products are combined with the rounding term in one cycle and saturated in the next.
+  logic [39:0]        turned_real;
+  logic [39:0]        turned_imag;
   logic signed [22:0] rounded_real;
   logic signed [22:0] rounded_imag;
 
-  assign turned_real = 38'(sum_cosine) - 38'(imag_sum) + 38'sd16384;
-  assign turned_imag = 38'(sum_cosine) + 38'(real_difference) + 38'sd16384;
-  assign rounded_real = 23'(turned_real >>> 15);
-  assign rounded_imag = 23'(turned_imag >>> 15);
+  assign turned_real = add_three(40'(sum_cosine), ~40'(imag_sum), 40'd16385);
+  assign turned_imag = add_three(40'(sum_cosine), 40'(real_difference), 40'd16384);
+
+  always_ff @(posedge clk) begin
+    rounded_real <= turned_real[37:15];
+    rounded_imag <= turned_imag[37:15];
+  end
 
   always_ff @(posedge clk) begin
     rot_real <= rounded_real[22:19] == {4{rounded_real[19]}} ? rounded_real[19:0]
@@ -145,16 +171,16 @@ module ttdbf_rotator
     if (!rst_n)
       valid_line <= '0;
     else
-      valid_line <= {valid_line[4:0], bin_valid};
+      valid_line <= {valid_line[5:0], bin_valid};
   end
 
   always_ff @(posedge clk) begin
     tag_line[0] <= {bin_index, bin_bank, bin_beam, bin_first, bin_last};
-    for (int stage = 1; stage < 6; stage++)
+    for (int stage = 1; stage < 7; stage++)
       tag_line[stage] <= tag_line[stage-1];
   end
 
-  assign rot_valid = valid_line[5];
-  assign {rot_bin, rot_bank, rot_beam, rot_first, rot_last} = tag_line[5];
+  assign rot_valid = valid_line[6];
+  assign {rot_bin, rot_bank, rot_beam, rot_first, rot_last} = tag_line[6];
 
 endmodule

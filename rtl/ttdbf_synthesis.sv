@@ -187,6 +187,28 @@ module ttdbf_synthesis
     sram_write_data <= step_output[2] ? 32'd0 : result_word;
   end
 
+  // Carry-select sum modulo 2^40. Each byte is added for both carries in, so no ripple
+  // chain is longer than eight bits, because the mapper would otherwise leave a long ripple.
+  function automatic logic [39:0] add_select(input logic [39:0] x, input logic [39:0] y);
+    logic [39:0] total;
+    logic        carry;
+    logic [8:0]  without_carry;
+    logic [8:0]  with_carry;
+    carry = 1'b0;
+    for (int base = 0; base < 40; base += 8) begin
+      without_carry = {1'b0, x[base +: 8]} + {1'b0, y[base +: 8]};
+      with_carry = {1'b0, x[base +: 8]} + {1'b0, y[base +: 8]} + 9'd1;
+      total[base +: 8] = carry ? with_carry[7:0] : without_carry[7:0];
+      carry = carry ? with_carry[8] : without_carry[8];
+    end
+    return total;
+  endfunction
+
+  function automatic logic [39:0] add_three(input logic [39:0] x, input logic [39:0] y,
+                                            input logic [39:0] z);
+    return add_select(x ^ y ^ z, ((x & y) | (x & z) | (y & z)) << 1);
+  endfunction
+
   // OVERLAP-ADD
   // H + R(g v, 15) is taken as one sum, H + (g v >>> 15) with bit 14 of g v as carry.
   logic signed [15:0] stored_real;
@@ -204,8 +226,8 @@ module ttdbf_synthesis
 
   assign stored_real = step_written[2] ? history_word[15:0] : 16'sd0;
   assign stored_imag = step_written[2] ? history_word[31:16] : 16'sd0;
-  assign sum_real = 22'(product_real >>> 15) + 22'(stored_real) + 22'(product_real[14]);
-  assign sum_imag = 22'(product_imag >>> 15) + 22'(stored_imag) + 22'(product_imag[14]);
+  assign sum_real = 22'(add_three(40'(product_real >>> 15), 40'(stored_real), 40'(product_real[14])));
+  assign sum_imag = 22'(add_three(40'(product_imag >>> 15), 40'(stored_imag), 40'(product_imag[14])));
   assign result_real = saturate(sum_real);
   assign result_imag = saturate(sum_imag);
   assign result_word = {result_imag, result_real};

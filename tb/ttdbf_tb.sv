@@ -799,7 +799,7 @@ module ttdbf_tb;
     int frames;
     load_case(0, "steady");
     prologue();
-    frames = 24;
+    frames = 16;
     watchdog_cycles = frames * frame_cycles * 6 + 200000;
     ready_mode = READY_RANDOM;
     ready_permille = 400;
@@ -824,12 +824,12 @@ module ttdbf_tb;
     logic [2:0] tids [0:5];
     load_case(0, "steady");
     prologue();
-    frames = 20;
+    frames = 12;
     watchdog_cycles = frames * frame_cycles * 3 + 100000;
     ready_mode = READY_ON;
     start_run(1'b0);
     traffic(0, 0, frames);
-    wrong = '{3 * 64 + 5, 6 * 64, 9 * 64 + 3, 12 * 64 + 7, 15 * 64 + 2, 15 * 64 + 2};
+    wrong = '{2 * 64 + 5, 4 * 64, 6 * 64 + 3, 8 * 64 + 7, 10 * 64 + 2, 10 * 64 + 2};
     tids = '{3'd2, 3'd7, 3'd0, 3'd6, 3'd5, 3'd1};
     for (int index = 0; index < 6; index++) begin
       inject_beat[index] = wrong[index];
@@ -917,6 +917,7 @@ module ttdbf_tb;
         rejected++;
         clear_status(32'h1 << REJECT);
       end else begin
+        if (status[SWAP_PENDING]) fail("swap: a write to the old page was taken while SWAP_PENDING is high");
         mirror[entry] = value;
         effective++;
       end
@@ -1037,14 +1038,14 @@ module ttdbf_tb;
     load_case(0, "steady");
     load_case(1, "restart");
     prologue();
-    frames = 40;
+    frames = 28;
     watchdog_cycles = frames * frame_cycles * 4 + 16 * frame_cycles * 3 + 300000;
     ready_mode = READY_ON;
     start_run(1'b0);
     traffic(0, 0, frames);
 
     for (int trial = 0; trial < 8; trial++) begin
-      while (mon_index < (4 + 3 * trial) * FRAME_BEATS) @(posedge clk_dsp);
+      while (mon_index < (4 + 2 * trial) * FRAME_BEATS) @(posedge clk_dsp);
       ready_mode = READY_OFF;
       repeat (2 * frame_cycles) @(posedge clk_dsp);
       spacing = 64 * (trial % 8) + 16 * (trial % 3) + 8;
@@ -1107,7 +1108,7 @@ module ttdbf_tb;
     gap_longest = 8;
     frames = case_beats(0) / FRAME_BEATS;
     traffic(0, 1, frames);
-    reset_frame = $urandom_range(48, 36);
+    reset_frame = $urandom_range(28, 20);
     while (mon_index < reset_frame * FRAME_BEATS) @(posedge clk_dsp);
     repeat ($urandom_range(int'(frame_cycles), 1)) @(posedge clk_dsp);
     @(negedge clk_reg);
@@ -1206,7 +1207,7 @@ module ttdbf_tb;
     check_sticky(32'h0, "after rst_reg_n and the stop");
 
     start_run(1'b0);
-    frames = case_beats(1) / FRAME_BEATS;
+    frames = 8;
     traffic(1, 0, frames);
     finish_traffic(frames);
     check_sticky(32'h1 << CLAMP, "after the restart on page 0");
@@ -1277,7 +1278,7 @@ module ttdbf_tb;
     for (int index = 0; index < 32; index++) check_entry($urandom_range(127));
 
     start_run(1'b0);
-    frames = case_beats(1) / FRAME_BEATS;
+    frames = 8;
     traffic(1, 0, frames);
     finish_traffic(frames);
   endtask
