@@ -1,5 +1,5 @@
 THREADS ?= 8
-DIE_SIZE ?= 1900
+DIE_SIZE ?= 2060
 PLACE_DENSITY ?= 0.60
 UTILIZATION_TARGET ?= 56
 UTILIZATION_TOLERANCE ?= 2
@@ -14,7 +14,7 @@ RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON) 2>/dev/null)
 FLOW_COMMON = flow/config.tcl flow/open.tcl constraints/ttdbf_func.sdc
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route finish image ci-flow check-floorplan check-floorplan-fault clean-flow
+.PHONY: synth floorplan place cts route finish congestion image ci-flow check-floorplan check-floorplan-fault clean-flow
 
 # FLOW STAGES
 synth: $(BUILD_DIR)/1_synth.v
@@ -28,10 +28,17 @@ $(BUILD_DIR)/1_synth.v: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc.scri
 	mkdir -p $(BUILD_DIR)
 	$(YOSYS) -q -l $(BUILD_DIR)/1_synth.log -c flow/synth.tcl
 
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_COMMON)
+# The outline and density are make variables, so each stage also depends on a file that changes with them.
+$(BUILD_DIR)/floorplan.settings $(BUILD_DIR)/place.settings: FORCE
+	mkdir -p $(BUILD_DIR)
+	echo "$(if $(findstring floorplan,$@),DIE_SIZE=$(DIE_SIZE),PLACE_DENSITY=$(PLACE_DENSITY))" | cmp -s - $@ || \
+	  echo "$(if $(findstring floorplan,$@),DIE_SIZE=$(DIE_SIZE),PLACE_DENSITY=$(PLACE_DENSITY))" > $@
+FORCE:
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/floorplan.settings flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(BUILD_DIR)/2_floorplan.log flow/floorplan.tcl
 
-$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb flow/place.tcl flow/guides.tcl flow/report.tcl flow/scan.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/place.settings flow/place.tcl flow/guides.tcl flow/report.tcl flow/scan.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(BUILD_DIR)/3_place.log flow/place.tcl
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl $(FLOW_COMMON)
@@ -77,6 +84,10 @@ check-floorplan-fault: $(BUILD_DIR)/3_place.odb
 
 ci-flow: check-floorplan check-floorplan-fault
 
+# CONGESTION
+congestion: $(BUILD_DIR)/3_place.odb
+	$(OPENROAD) -log $(BUILD_DIR)/3_congestion.log flow/congestion.tcl
+
 # PICTURE
 image: $(BUILD_DIR)/3_place.png
 $(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/klayout.lyt flow/image.py
@@ -107,7 +118,7 @@ early: $(BUILD_DIR)/3_place.odb
 # CONTINUOUS INTEGRATION
 ci: model-test tables-check
 	signoff run signoff/ttdbf.toml --only lock,design,bench,mutants --out build/signoff/ci
-	$(MAKE) place
+	SKIP_CONGESTION=1 $(MAKE) place
 	$(MAKE) early
 	$(MAKE) ci-flow
 

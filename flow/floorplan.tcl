@@ -78,7 +78,12 @@ set delay_master [$db findMaster $delay_line_master]
 set delay_width [ord::dbu_to_microns [$delay_master getWidth]]
 set delay_height [ord::dbu_to_microns [$delay_master getHeight]]
 set column_height [expr {4 * $delay_height + 2 * $pin_channel + $back_gap}]
-set column_bottom [expr {($die_size - $column_height) / 2.0}]
+
+# The south band holds only the steering table and the register port, so the columns stand right above the table's pin
+# channel. Everything above them is the north band, which takes the FFT, rotator, accumulators and synthesis bank.
+set table_master [$db findMaster $steer_table_master]
+set table_height [ord::dbu_to_microns [$table_master getHeight]]
+set column_bottom [expr {$edge_margin + $table_height + $pin_channel}]
 set column_top [expr {$column_bottom + $column_height}]
 set slot_y(0) [expr {$column_top - $delay_height}]
 set slot_y(1) [expr {$slot_y(0) - $pin_channel - $delay_height}]
@@ -117,9 +122,7 @@ if {[lsort -integer $placed] ne {0 1 2 3 4 5 6 7}} {
 # STEERING TABLE AND HISTORY
 # The table faces up across one more pin channel into the middle band, and the history faces down into the north band.
 set table_inst [lindex [get_cells -hier -filter "ref_name == $steer_table_master"] 0]
-set table_master [$db findMaster $steer_table_master]
 set table_width [ord::dbu_to_microns [$table_master getWidth]]
-set table_height [ord::dbu_to_microns [$table_master getHeight]]
 place_macro -macro_name [get_full_name $table_inst] -orientation MX \
   -location [list [expr {($die_size - $table_width) / 2.0}] [expr {$column_bottom - $pin_channel - $table_height}]]
 

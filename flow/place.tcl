@@ -31,7 +31,8 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # DETAILED PLACEMENT
 join_regions
-detailed_placement
+# Repair buffers can land over a macro or deep in a region, further than the default search reaches.
+detailed_placement -max_displacement {1000 300}
 optimize_mirroring
 global_connect
 
@@ -108,10 +109,3 @@ write_def $build_dir/3_place.def
 
 # REPORTS
 source flow/report.tcl
-
-# CONGESTION
-# A global route of the placed cells, for its overflow only. Nothing of it is kept.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -allow_congestion -congestion_report_file $build_dir/3_place_congestion.rpt
