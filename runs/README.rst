@@ -48,3 +48,13 @@ until the stage that measures them.
      -
      - 84,925 cells, 1.388 mm2, die 2,230 um, 56%
      - placement_1.rst
+   * - place_1lane
+     - 65c4c1c (floorplan of 6cee100)
+     - detailed placement, congestion route
+     - -9.68
+     - -1,775
+     -
+     - GRT-0115 congestion; 28% of tiles (placer estimate)
+     -
+     - 63,517 cells, 1.019 mm2, die 2,060 um, 57%
+     - placement_2.rst

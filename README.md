@@ -10,27 +10,27 @@ built in IHP SG13G2 at 115 MHz (`clk_dsp`) with a 25 MHz register port
 
 ![placed block](doc/images/ttdbf_placed.png)
 
-The picture is the first placement (two lanes, 1,900 um die), the state of the
-work: the design is placed, not routed, and not signed off.
+The picture is the placement at one lane on a 2,060 um die (runs/placement_2.rst).
+The design is placed, not routed, and not signed off.
 
 ## Targets and results
 
-Figures come from commit `df6ce56` unless a row names another run. Rows marked
-"not yet" have no measurement.
+Each row names the run its figure comes from; the runs are listed in
+`runs/README.rst` with their commits. "not yet" means no measurement.
 
-| target | specification | measured | source |
+| target | specification | measured | run |
 |---|---|---|---|
-| clock | 115 MHz, setup slow corner, 5% OCV, 0.261 ns uncertainty | placed WNS -10.3 ns (two lanes, before timing repair) | runs/placement_1.rst |
+| clock | 115 MHz, setup at the slow corner, 5% OCV, 0.261 ns uncertainty | placed WNS -9.68 ns, TNS -1,775 ns (ideal clocks, RTL before the path fixes of 2e34740) | place_1lane |
 | hold | slow and fast corners, 50 ps uncertainty | not yet | |
-| element stream budget | 3.1 ns in and out | not yet (constraints pass `signoff --early`) | |
+| element stream budget | 3.1 ns in and out | not yet; constraints pass `signoff run --early` | |
 | beam stream budget | 3.5 ns in and out | not yet | |
-| register port budget | 16 ns in and out | not yet | |
-| rate | one sample per element every 512 / lanes cycles | 512 cycles at one lane (goal: cycles x lanes <= 512) | bench:workload |
-| longest reg_ack wait | 12 clk_reg cycles (interface specification) | 6 cycles | bench:swap |
-| cells | about 32,000 placed | 47,129 synthesized without buffers at one lane | runs/sizing.rst |
-| utilization | 56% | 56% at the 1,900 um first floorplan (two lanes) | runs/placement_1.rst |
+| register port budget | 16 ns in and out | 21.5 ns slack at placement (ideal clocks) | place_2lanes |
+| rate | one sample per element every 512 / lanes cycles | 512 cycles at one lane, goal cycles x lanes <= 512 met | bench:workload at 2e34740 |
+| longest reg_ack wait | 12 clk_reg cycles | 6 cycles | bench:swap at 2e34740 |
+| cells | about 32,000 placed | 63,517 placed, 47,097 without buffers | place_1lane |
+| utilization | 56% | 57.2% at 2,060 um | place_1lane |
 | static IR drop | 3% per rail | not yet | |
-| layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by scripts/check_floorplan.tcl | |
+| layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by `scripts/check_floorplan.tcl` | place_1lane |
 
 ## What is closed and open
 
@@ -42,19 +42,24 @@ Closed:
 * Bit-exact reference model with 23 unit tests (`model/`).
 * Full RTL of every unit, sized at one lane (`runs/sizing.rst`).
 * Top-level testbench of 12 runs written from the specification, passing on
-  the RTL, with `sample_interval_cycles` 512 at one lane and the protocol,
-  reset, swap, order, conflict and restart checks.
-* Coverage (lines and branches) and mutants pass at two lanes (five
-  survivors, listed in runs/).
-* Constraints for both modes pass `signoff run --early`.
+  the RTL: workload at 512 cycles per sample, protocol, resets, swap, order,
+  lane conflict and restart.
+* Mutants pass (4 survivors at 2e34740: an FFT delay flag without reset, the
+  bridge request guard, the page of a partly handed-out frame and the oldest
+  frame parity; each still needs a better test). Coverage passed at two lanes.
+* Constraints for both modes pass `signoff run --early`; the floorplan check
+  passes on the one-lane placement.
 
 Open:
 
-* Placed timing: -10.3 ns at two lanes before timing repair. The worst path
-  runs from the FFT twiddle product through the stage-3 butterfly.
-* Placement at one lane, clock tree, routing, GDS and the full sign-off run.
-* RTL freeze and the outline at 56% from the placed area after scan.
-* The I/O ECO revision.
+* Timing: placed WNS -9.68 ns. The RTL path fixes of 2e34740 reach 8.7 ns of
+  logic without wires and have not been placed yet. The FFT butterfly feedback
+  loops, the synthesis overlap-add and the multiplier final adds need more.
+* Congestion: the one-lane placement ends in global-route congestion, with the
+  middle band's logic gathered at its centre.
+* Clock tree, routing, GDS and the full sign-off run; RTL freeze and the
+  outline; the I/O ECO revision.
+* Duplicated carry-select adder function in four RTL files.
 
 Open items of the sign-off command stand in `signoff/pending`.
 
