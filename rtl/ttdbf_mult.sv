@@ -37,7 +37,7 @@ module ttdbf_mult #(
   // The row of the sign bit of b is subtracted as its complement plus one, and the one is
   // a row of its own. Every row is full width, so the tree works modulo 2^WIDTH.
   logic [WIDTH-1:0] a_extended;
-  logic [WIDTH-1:0] tree [PASSES+1][ROWS];
+  logic [WIDTH-1:0] tree [PASSES+1][ROWS] /* verilator split_var */;
 
   assign a_extended = WIDTH'(a);
 

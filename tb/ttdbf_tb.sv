@@ -176,6 +176,7 @@ module ttdbf_tb;
   int drive_base;                           // first beat of the segment in in_mem
   int drive_count;
   int drive_next;                           // index of the beat presented or next to present
+  int drive_limit;                          // beats from this index on wait until it is raised
   int drive_tid_offset;
   bit drive_junk;                           // random data instead of in_mem
   int gap_permille;
@@ -204,7 +205,7 @@ module ttdbf_tb;
     valid = 1'b0;
     data = '0;
     tid = '0;
-    if (drive_on && drive_next < drive_count) begin
+    if (drive_on && drive_next < drive_count && drive_next < drive_limit) begin
       valid = 1'b1;
       if (inject_done < inject_count && inject_beat[inject_done] == drive_next) begin
         data = $urandom;
@@ -271,6 +272,7 @@ module ttdbf_tb;
     drive_base = slot * IN_SLOT + first;
     drive_count = count;
     drive_next = 0;
+    drive_limit = count;
     drive_tid_offset = tid_offset;
     drive_junk = junk;
     accepted = 0;
@@ -321,6 +323,9 @@ module ttdbf_tb;
   logic [2:0] hold_beam_tid;
   int released_edges;                       // clk_dsp edges since rst_dsp_n last rose
 
+  // A two-flop synchronizer releases on the second edge, so a registered
+  // output can first change on the third and be seen on the fourth.
+
   function automatic string beat_place(int index);
     return $sformatf("beat %0d (frame %0d, beam %0d, sample %0d)", index, index / FRAME_BEATS, (index / 8) % 8, index % 8);
   endfunction
@@ -362,7 +367,7 @@ module ttdbf_tb;
       if (m_beam_tvalid) fail("beam stream: m_beam_tvalid high while rst_dsp_n is asserted");
       if (s_elem_tready) fail("element stream: s_elem_tready high while rst_dsp_n is asserted");
     end else begin
-      if (released_edges < SYNC_CYCLES && s_elem_tready)
+      if (released_edges <= SYNC_CYCLES && s_elem_tready)
         fail("element stream: s_elem_tready high before the reset synchronizer released");
       if (released_edges < 1000) released_edges++;
     end
@@ -435,7 +440,7 @@ module ttdbf_tb;
   endfunction
 
   // An access is timed from the first clk_reg edge that sees reg_req to the
-  // edge that sees reg_ack; with no reset near, a clk_reg file access takes
+  // edge that sees reg_ack. With no reset near, a clk_reg file access takes
   // exactly LOCAL_ACK_CYCLES and a bridge access at most BRIDGE_ACK_CYCLES.
   task automatic reg_access(input bit write, input logic [8:0] addr, input logic [31:0] wdata, input bit now,
                             output logic [31:0] rdata, output bit done);
@@ -506,7 +511,7 @@ module ttdbf_tb;
     if (reg_ack) begin
       if (ack_before) fail("register port: reg_ack high for two cycles");
       if (!host_busy && host_ack_time != $realtime) fail("register port: reg_ack with no access");
-      if (!rst_reg_n || $realtime - reg_release < SYNC_CYCLES * REG_PERIOD_NS)
+      if (!rst_reg_n || $realtime - reg_release < (SYNC_CYCLES + 1) * REG_PERIOD_NS)
         fail("register port: reg_ack while rst_reg_n is asserted or being released");
     end
     ack_before = reg_ack;
@@ -597,7 +602,7 @@ module ttdbf_tb;
   endtask
 
   // CASES
-  task automatic load_case(int slot, string name);
+  task automatic load_case(int slot, string name, bit own_table = 1'b0);
     string folder;
     folder = {"tests/cases/", name, "/"};
     for (int index = 0; index < 8; index++) count_mem[slot * 8 + index] = '0;
@@ -609,7 +614,7 @@ module ttdbf_tb;
       fail($sformatf("vectors: %scounts.hex is missing or empty", folder));
     if (count_mem[slot * 8] > IN_SLOT || count_mem[slot * 8 + 1] * count_mem[slot * 8 + 2] > EXP_SLOT)
       fail($sformatf("vectors: %s does not fit the bench's memories", folder));
-    if (slot > 0)
+    if (slot > 0 && !own_table)
       for (int entry = 0; entry < 128; entry++)
         if (table_mem[entry] != table_mem[slot * 128 + entry]) begin
           fail($sformatf("vectors: %s was made with another table", folder));
@@ -839,6 +844,7 @@ module ttdbf_tb;
 
     read_status(status);
     if (status[ORDER]) fail("STATUS.ORDER set before any beat out of order");
+    // The last two wrong beats come back to back and are checked together
     for (int index = 0; index < 6; index++) begin
       while (inject_done <= index) @(posedge clk_dsp);
       if (index == 4) continue;
@@ -938,6 +944,66 @@ module ttdbf_tb;
       fail($sformatf("swap: frame %0d is the first on page 1, expected %0d to %0d", first_variant + variant, lowest, highest));
     $display("swap: first frame on page 1 is %0d; %0d writes rejected, %0d taken", first_variant + variant, rejected, effective);
     check_sticky(32'h1 << CLAMP, "after traffic on both pages");
+    swap_race();
+  endtask
+
+  // Swaps that meet a frame start with nothing in flight. Each frame waits
+  // for its last beat, which is released at a swept offset from a request
+  // that flips CTRL.PAGE, and a write to the old page follows at once. The
+  // pages hold the same entries, so the frame may take either, but the write
+  // must not reach it.
+  task automatic swap_race();
+    int frames;
+    int entry;
+    int rejected;
+    bit page;
+    logic [31:0] status;
+    logic [47:0] value;
+    write_ctrl(1'b0, 1'b1);
+    check_stop(0, count_mem[0] / FRAME_BEATS, "RUN cleared");
+    load_case(1, "race", 1'b1);
+    load_table(1);
+    frames = case_beats(1) / FRAME_BEATS;
+    watchdog_cycles = dsp_cycle + frames * frame_cycles * 3 + 100000;
+    page = 1'b0;
+    start_run(page);
+    expect_segment(1, 0, 1, frames * FRAME_BEATS);
+    @(negedge clk_dsp);
+    stream_start(1, 0, frames * FRAME_BEATS, 0, 1'b0);
+    drive_limit = FRAME_BEATS - 1;
+    clear_status(STICKY);
+    rejected = 0;
+
+    for (int frame = 0; frame < frames; frame++) begin
+      while (mon_index < frame * FRAME_BEATS || drive_next < drive_limit) @(posedge clk_dsp);
+      repeat (200) @(posedge clk_dsp);
+      fork
+        begin
+          repeat (6 * frame) @(negedge clk_dsp);
+          drive_limit = (frame + 2) * FRAME_BEATS - 1;
+        end
+      join_none
+      repeat (20) @(negedge clk_dsp);
+      entry = (page ? 64 : 0) + 7 * 8 + frame % 8;
+      page = !page;
+      write_ctrl(1'b1, page);
+      value = mirror[entry] ^ 48'h0000_0000_0005;
+      write_entry(entry, value);
+      read_status(status);
+      if (status[REJECT]) begin
+        rejected++;
+        clear_status(32'h1 << REJECT);
+      end
+      while (mon_index < (frame + 1) * FRAME_BEATS) @(posedge clk_dsp);
+      if (!status[REJECT]) begin
+        write_entry(entry, mirror[entry]);
+        read_status(status);
+        if (status[REJECT]) fail("swap: a write to the page not in use was rejected with nothing in flight");
+      end
+    end
+    finish_traffic(1);
+    $display("swap: %0d of %0d writes at frame starts rejected", rejected, frames);
+    check_sticky(32'h0, "after the swaps at frame starts");
   endtask
 
   // TEST: REGMAP
@@ -1044,7 +1110,8 @@ module ttdbf_tb;
     start_run(1'b0);
     traffic(0, 0, frames);
 
-    for (int trial = 0; trial < 8; trial++) begin
+    // One lane never meets another
+    for (int trial = 0; trial < (lanes > 1 ? 8 : 0); trial++) begin
       while (mon_index < (4 + 2 * trial) * FRAME_BEATS) @(posedge clk_dsp);
       ready_mode = READY_OFF;
       repeat (2 * frame_cycles) @(posedge clk_dsp);
@@ -1076,7 +1143,7 @@ module ttdbf_tb;
     @(negedge clk_dsp);
     stream_start(1, 0, 3, 5, 1'b1);
     stream_wait_sent(1000);
-    frames = case_beats(1) / FRAME_BEATS;
+    frames = 8;
     traffic(1, 0, frames);
     finish_traffic(frames);
     check_sticky(32'h1 << CLAMP, "after the restart");

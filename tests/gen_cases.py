@@ -189,6 +189,13 @@ def main():
                 for first in range(SWAP_FIRST, SWAP_LAST + 1)]
     write_case(folder / "swap", swap_table, swap, variants, SWAP_FIRST, SWAP_FRAME)
 
+    # Swaps at frame starts with nothing in flight. Both pages hold the same
+    # entries, so only a table write that reaches a frame in flight changes
+    # the output.
+    race_table = swap_table[64:128] * 2
+    race = make_samples(12, seed=41)
+    write_case(folder / "race", race_table, race, [run_model(race, race_table, [0] * 12)])
+
 
 if __name__ == "__main__":
     main()
