@@ -74,7 +74,7 @@ points. That is 28% of its cycles with one lane, 56% with two and 84% with
 three. Inverse
 transforms have priority at its input, and the lanes share the rest in turn.
 A lane double-buffers its 16 branch sums, so each burst has 64 cycles to
-start, and the worst wait is 16 cycles behind an inverse transform plus 16
+start, and the worst wait is 17 cycles behind an inverse transform plus 16
 cycles for each other lane.
 
 Sample times, windows and the write limit
@@ -334,8 +334,10 @@ Unit interfaces
 ~~~~~~~~~~~~~~~
 
 The units meet on a few valid/ready streams. A burst is 16 points on
-consecutive cycles: once the receiver has taken the first point it keeps
-ready high, and the sender keeps valid high, until the 16th.
+consecutive cycles. The FFT grants a source by holding its ready high for
+exactly 16 cycles and takes a point in the cycle after each of them, so the
+sender keeps valid high until its 16th point is taken. The sender registers
+ready before using it, because the lanes and the FFT sit in different bands.
 
 * Lane to FFT (forward burst): branch sums u[0] to u[15] in order (18-bit I
   and Q), with the job's bank, beam, carrier phase, phase step and two flags,
@@ -350,7 +352,12 @@ ready high, and the sender keeps valid high, until the 16th.
 * Dispatcher to accumulator: banks are bound in turn (0, 1, ..., 2L - 1, 0,
   ...). The dispatcher hands out a job only when its next bank is free, and
   the accumulator retires complete banks in the same turn. Hand-out order is
-  frame and beam order, so retirement order is output order.
+  frame and beam order, so retirement order is output order. The binding and
+  the bank state each cross between the bands through a register, so a freed
+  bank is seen two cycles late. A bank comes round again only after
+  2 x ``READ_LANES`` hand-outs, and a lane asks for its next job only when
+  it starts the last element of its current one, so that is hundreds of
+  cycles later.
 
 Clocks, resets and modes
 ------------------------

@@ -32,8 +32,10 @@ hierarchy -check -top $design_top
 
 # GENERIC SYNTHESIS
 synth -flatten -top $design_top -run :fine
-# Carry chains get a Kogge-Stone lookahead in place of the ripple default, which misses the clock on wide adders.
-synth -top $design_top -run fine:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Adders keep the Brent-Kung carry tree of the generic map. The generic ABC pass of synth is left out, because it turns
+# any carry tree back into a ripple chain (a 23-bit sum came out 26 gates deep against 12), and the Liberty mapping
+# below keeps the tree. Kogge-Stone and Han-Carlson trees gained only 0.26 and 0.1 ns on that sum.
+synth -top $design_top -run fine:check -noabc
 chformal -remove
 delete t:\$print
 opt -purge

@@ -27,23 +27,6 @@ module ttdbf_beam_accum
   input  logic                 slot_release
 );
 
-  // Carry-select sum modulo 2^40. Each byte is added for both carries in, so no ripple
-  // chain is longer than eight bits, because the mapper would otherwise leave a long ripple.
-  function automatic logic [39:0] add_select(input logic [39:0] x, input logic [39:0] y);
-    logic [39:0] total;
-    logic        carry;
-    logic [8:0]  without_carry;
-    logic [8:0]  with_carry;
-    carry = 1'b0;
-    for (int base = 0; base < 40; base += 8) begin
-      without_carry = {1'b0, x[base +: 8]} + {1'b0, y[base +: 8]};
-      with_carry = {1'b0, x[base +: 8]} + {1'b0, y[base +: 8]} + 9'd1;
-      total[base +: 8] = carry ? with_carry[7:0] : without_carry[7:0];
-      carry = carry ? with_carry[8] : without_carry[8];
-    end
-    return total;
-  endfunction
-
   // BIN STORE
   logic signed [22:0] sum_real [BANKS][16];
   logic signed [22:0] sum_imag [BANKS][16];
@@ -105,8 +88,8 @@ module ttdbf_beam_accum
       assert (rot_bank != add_bank || rot_bin != add_bin);
   end
 
-  assign new_real = add_first ? 23'(add_real) : 23'(add_select(40'(add_old_real), 40'(add_real)));
-  assign new_imag = add_first ? 23'(add_imag) : 23'(add_select(40'(add_old_imag), 40'(add_imag)));
+  assign new_real = add_first ? 23'(add_real) : add_old_real + 23'(add_real);
+  assign new_imag = add_first ? 23'(add_imag) : add_old_imag + 23'(add_imag);
 
   // Every bin of a bank has its own clock gate, so a point clocks only the
   // 46 flops that it writes and the store needs no load multiplexers.
@@ -144,6 +127,10 @@ module ttdbf_beam_accum
   end
 
   // BANK STATE
+  // The binding is registered on arrival, so the dispatcher's grant register drives only its own band. A bank is
+  // bound at most once between retirements, because the dispatcher turns through every other bank first.
+  logic                 bind_pending;
+  logic [BANK_BITS-1:0] bind_target;
   logic [3:0]           point_count;    // point within the current transform
   logic [BANKS-1:0]     bound;
   logic [BANKS-1:0]     complete;
@@ -152,6 +139,7 @@ module ttdbf_beam_accum
   logic [3:0]           read_index;
   logic [1:0]           credit;         // free result slots in the synthesis bank
   logic                 inv_first;
+  logic                 inv_taking;     // the FFT takes a point in the cycle after its ready
 
   logic advance;
   logic fetch;
@@ -159,7 +147,7 @@ module ttdbf_beam_accum
   logic transform_end;
   logic retire_complete;
 
-  assign advance = !inv_valid | inv_ready;
+  assign advance = !inv_valid | inv_taking;
   assign fetch = reading & advance;
   assign retire_done = fetch & (read_index == 4'd15);
   assign transform_end = add_valid & add_last & (point_count == 4'd15);
@@ -170,6 +158,24 @@ module ttdbf_beam_accum
     for (int bank = 0; bank < BANKS; bank++) begin
       if (retire_bank == BANK_BITS'(bank))
         retire_complete = complete[bank];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      bind_pending <= 1'b0;
+    else
+      bind_pending <= bind_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    bind_target <= bind_bank;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (bind_pending && bind_target == BANK_BITS'(bank))
+        assert (!bound[bank]);
     end
   end
 
@@ -186,7 +192,7 @@ module ttdbf_beam_accum
       complete <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (bind_valid && bind_bank == BANK_BITS'(bank))
+        if (bind_pending && bind_target == BANK_BITS'(bank))
           bound[bank] <= 1'b1;
         else if (retire_done && retire_bank == BANK_BITS'(bank))
           bound[bank] <= 1'b0;
@@ -216,15 +222,18 @@ module ttdbf_beam_accum
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      inv_taking <= 1'b0;
       credit <= 2'd2;
-    else
-      credit <= credit - {1'b0, inv_valid & inv_ready & inv_first} + {1'b0, slot_release};
+    end else begin
+      inv_taking <= inv_ready;
+      credit <= credit - {1'b0, inv_valid & inv_taking & inv_first} + {1'b0, slot_release};
+    end
   end
 
   // INVERSE BURST
-  // Both stages advance together, and only point 0 can wait for inv_ready,
-  // because the FFT keeps ready high for the rest of a burst.
+  // Both stages advance together, and only point 0 can wait, because the FFT
+  // takes the other 15 points in the cycles right after it.
   logic signed [22:0] retire_real;
   logic signed [22:0] retire_imag;
   logic [2:0]         retire_beam;
@@ -233,8 +242,6 @@ module ttdbf_beam_accum
   logic [2:0]         read_beam;
   logic signed [22:0] read_real;
   logic signed [22:0] read_imag;
-  logic signed [22:0] shifted_real;
-  logic signed [22:0] shifted_imag;
   logic [19:0]        rounded_real;
   logic [19:0]        rounded_imag;
 
@@ -271,10 +278,8 @@ module ttdbf_beam_accum
   end
 
   // Rounding and clamp to 20 bits
-  assign shifted_real = 23'(add_select(40'(read_real), 40'd1) >> 1);
-  assign shifted_imag = 23'(add_select(40'(read_imag), 40'd1) >> 1);
-  assign rounded_real = saturate(shifted_real);
-  assign rounded_imag = saturate(shifted_imag);
+  assign rounded_real = round_clamp(read_real);
+  assign rounded_imag = round_clamp(read_imag);
 
   always_ff @(posedge clk) begin
     if (advance && read_valid) begin
@@ -285,13 +290,17 @@ module ttdbf_beam_accum
     end
   end
 
-  function automatic logic [19:0] saturate(input logic signed [22:0] value);
-    if (value > 23'sd524287)
+  // SAT(R(value, 1), 20). The limits are compared on the value itself, so the clamp does not wait for the increment:
+  // R(value, 1) is above 2^19 - 1 exactly when value >= 2^20 - 1, and below -2^19 exactly when value <= -2^20 - 2.
+  function automatic logic [19:0] round_clamp(input logic signed [22:0] value);
+    logic [22:0] rounded;
+    rounded = 23'(value) + 23'd1;
+    if (value >= 23'sd1048575)
       return 20'h7ffff;
-    else if (value < -23'sd524288)
+    else if (value <= -23'sd1048578)
       return 20'h80000;
     else
-      return value[19:0];
+      return rounded[20:1];
   endfunction
 
 endmodule

@@ -36,10 +36,16 @@ module ttdbf_beam_out (
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (load)
       m_beam_tdata <= skid_valid ? skid_data : out_data;
+  end
+
+  // The beam index loads only with a beat, so it stays known while the stream is idle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      m_beam_tid <= 3'd0;
+    else if (load && (skid_valid || accept))
       m_beam_tid <= skid_valid ? skid_beam : out_beam;
-    end
   end
 
   // SKID ENTRY

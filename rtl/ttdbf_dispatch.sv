@@ -47,6 +47,8 @@ module ttdbf_dispatch
   logic                 frame_page;
   logic [BANK_BITS-1:0] next_bank;
 
+  logic [BANKS-1:0]      bank_free_seen;
+  logic [1:0]            bind_flight;      // grants on their way to the accumulator's bank state
   logic                  frame_starting;
   logic                  frame_available;
   logic [READ_LANES-1:0] candidates;
@@ -69,11 +71,20 @@ module ttdbf_dispatch
   assign hand_out = (candidates != '0) & frame_available & next_bank_free;
   assign hand_page = frame_starting ? page_taken : frame_page;
 
+  // The accumulator's bank state is registered here before use, so the hand-out sees a bank freed two cycles late.
+  // That costs nothing in steady state, because a bank is free long before its turn comes round.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      bank_free_seen <= '1;
+    else
+      bank_free_seen <= bank_free;
+  end
+
   always_comb begin
     next_bank_free = 1'b0;
     for (int bank = 0; bank < BANKS; bank++) begin
       if (next_bank == BANK_BITS'(bank))
-        next_bank_free = bank_free[bank];
+        next_bank_free = bank_free_seen[bank];
     end
   end
 
@@ -212,16 +223,18 @@ module ttdbf_dispatch
   // STOP DETECTION
   // The quiet condition must hold in two cycles in a row, to cover the one
   // cycle between a bank being freed and the synthesis bank reporting its
-  // inverse transform.
-  assign quiet = frame_starting & (bank_free == '1) & synthesis_idle & (job_grant == '0);
+  // inverse transform. A grant counts until the seen bank state shows it.
+  assign quiet = frame_starting & (bank_free_seen == '1) & synthesis_idle & (job_grant == '0) & (bind_flight == 2'b00);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stopped <= 1'b1;
       draining <= 1'b0;
       quiet_held <= 1'b0;
+      bind_flight <= 2'b00;
     end else begin
       quiet_held <= quiet;
+      bind_flight <= {bind_flight[0], job_grant != '0};
       if (stopped) begin
         if (start)
           stopped <= 1'b0;

@@ -46,34 +46,12 @@ module ttdbf_fft16
 
   localparam int TAG_BITS = 1 + BANK_BITS + 3 + 16 + 16 + 1 + 1;
 
-  // Carry-select sum modulo 2^40. Each byte is added for both carries in, so no ripple
-  // chain is longer than eight bits, because the mapper would otherwise leave a 20-bit ripple.
-  function automatic logic [39:0] add_select(input logic [39:0] x, input logic [39:0] y);
-    logic [39:0] total;
-    logic        carry;
-    logic [8:0]  without_carry;
-    logic [8:0]  with_carry;
-    carry = 1'b0;
-    for (int base = 0; base < 40; base += 8) begin
-      without_carry = {1'b0, x[base +: 8]} + {1'b0, y[base +: 8]};
-      with_carry = {1'b0, x[base +: 8]} + {1'b0, y[base +: 8]} + 9'd1;
-      total[base +: 8] = carry ? with_carry[7:0] : without_carry[7:0];
-      carry = carry ? with_carry[8] : without_carry[8];
-    end
-    return total;
-  endfunction
-
-  function automatic logic [39:0] add_three(input logic [39:0] x, input logic [39:0] y,
-                                            input logic [39:0] z);
-    return add_select(x ^ y ^ z, ((x & y) | (x & z) | (y & z)) << 1);
-  endfunction
-
   // R(p + x + carry - 1, 1) on 20-bit operands, 21 bits wide
   function automatic logic signed [20:0] halve(input logic signed [19:0] p,
                                                input logic signed [19:0] x,
                                                input logic [1:0] carry);
-    logic [39:0] total;
-    total = add_three(40'(p), 40'(x), {38'd0, carry});
+    logic [21:0] total;
+    total = 22'(p) + 22'(x) + 22'(carry);
     return total[21:1];
   endfunction
 
@@ -88,17 +66,20 @@ module ttdbf_fft16
   endfunction
 
   // INPUT ARBITER
-  // Ready comes from registers, so a grant is decided one cycle ahead of the first point.
-  // At the end of a burst its own source is left out, because its valid still belongs to
-  // the point being taken.
+  // A grant is held for exactly 16 cycles, and the points are taken in the 16 cycles that follow, one cycle behind it.
+  // Each source registers its own ready, so both sides see the same transfer from registers. A source whose points
+  // are being taken is left out of the choice, because its valid still belongs to that burst.
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
 
   logic [LANES-1:0]     lane_grant;
   logic                 inverse_grant;
+  logic [LANES-1:0]     lane_take;       // grant of the previous cycle
+  logic                 inverse_take;
   logic [LANE_BITS-1:0] last_lane;
+  logic [3:0]           grant_count;
   logic [3:0]           point_count;
+  logic                 granted;
   logic                 transfer;
-  logic                 burst_end;
   logic                 decide;
   logic [LANES-1:0]     lane_eligible;
   logic [LANES-1:0]     lane_later;
@@ -106,15 +87,15 @@ module ttdbf_fft16
   logic                 pick_lane;
   logic [LANE_BITS-1:0] picked_lane;
 
-  assign transfer = inverse_grant ? inv_valid : |(lane_grant & fwd_valid);
-  assign burst_end = transfer && point_count == 4'd15;
-  assign decide = !(inverse_grant || |lane_grant) || burst_end;
+  assign granted = inverse_grant || |lane_grant;
+  assign transfer = inverse_take ? inv_valid : |(lane_take & fwd_valid);
+  assign decide = !granted || grant_count == 4'd15;
 
   always_comb begin
-    lane_eligible = fwd_valid & ~(burst_end ? lane_grant : '0);
+    lane_eligible = fwd_valid & ~lane_take;
     for (int lane = 0; lane < LANES; lane++)
       lane_later[lane] = lane_eligible[lane] && LANE_BITS'(lane) > last_lane;
-    pick_inverse = inv_valid && !(burst_end && inverse_grant);
+    pick_inverse = inv_valid && !inverse_take;
     pick_lane = 1'b0;
     picked_lane = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
@@ -133,9 +114,14 @@ module ttdbf_fft16
     if (!rst_n) begin
       lane_grant <= '0;
       inverse_grant <= 1'b0;
+      lane_take <= '0;
+      inverse_take <= 1'b0;
       last_lane <= '0;
+      grant_count <= 4'd0;
       point_count <= 4'd0;
     end else begin
+      lane_take <= lane_grant;
+      inverse_take <= inverse_grant;
       if (decide) begin
         inverse_grant <= pick_inverse;
         for (int lane = 0; lane < LANES; lane++)
@@ -143,9 +129,19 @@ module ttdbf_fft16
         if (!pick_inverse && pick_lane)
           last_lane <= picked_lane;
       end
+      if (granted)
+        grant_count <= grant_count + 4'd1;
       if (transfer)
         point_count <= point_count + 4'd1;
     end
+  end
+
+  // A granted source keeps its valid high until its 16th point is taken.
+  always_ff @(posedge clk) begin
+    if (inverse_take)
+      assert (inv_valid);
+    if (lane_take != '0)
+      assert ((lane_take & fwd_valid) != '0);
   end
 
   assign fwd_ready = lane_grant;
@@ -162,7 +158,7 @@ module ttdbf_fft16
     select_imag = inv_real;
     select_tags = {1'b1, {BANK_BITS{1'b0}}, inv_beam, 34'd0};
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_grant[lane]) begin
+      if (lane_take[lane]) begin
         select_real = {fwd_real[lane], 2'b00};
         select_imag = {fwd_imag[lane], 2'b00};
         select_tags = {1'b0, fwd_bank[lane], fwd_beam[lane], fwd_carrier[lane], fwd_step[lane],
@@ -349,9 +345,9 @@ module ttdbf_fft16
   );
 
   // The products are combined with the rounding term in one cycle and saturated in the next,
-  // so the twiddle takes five cycles. A subtrahend enters as its complement plus one.
-  assign rotated_real = add_three(40'(sum_cosine), ~40'(imag_difference), 40'd8193);
-  assign rotated_imag = add_three(40'(sum_cosine), ~40'(real_sum), 40'd8193);
+  // so the twiddle takes five cycles.
+  assign rotated_real = 40'(sum_cosine) - 40'(imag_difference) + 40'd8192;
+  assign rotated_imag = 40'(sum_cosine) - 40'(real_sum) + 40'd8192;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -417,7 +413,7 @@ module ttdbf_fft16
       bin_valid <= stage_next_valid[3] && !output_inverse;
       ifft_valid <= stage_next_valid[3] && output_inverse;
       inverse_count <= inverse_count
-                       + 2'(inverse_grant && transfer && point_count == 4'd0)
+                       + 2'(inverse_take && transfer && point_count == 4'd0)
                        - 2'(ifft_valid && stage_out_index[3] == 4'd15);
     end
   end

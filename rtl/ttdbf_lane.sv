@@ -388,14 +388,16 @@ module ttdbf_lane
   end
 
   // FORWARD BURST
+  // The FFT takes each point in the cycle after its ready, so ready is registered here before any use.
   logic       out_half;
   logic [3:0] out_index;
+  logic       taking;
   logic       transfer;
   logic       source_half;
   logic [3:0] source_index;
   logic       burst_begin;
 
-  assign transfer = fwd_valid & fwd_ready;
+  assign transfer = fwd_valid & taking;
   assign source_half = out_half ^ (fwd_valid & (out_index == 4'd15));
   assign source_index = fwd_valid ? out_index + 4'd1 : 4'd0;
   assign burst_begin = (!fwd_valid | (transfer & (out_index == 4'd15))) & half_full[source_half];
@@ -404,10 +406,12 @@ module ttdbf_lane
     if (!rst_n) begin
       half_full <= 2'b00;
       write_half <= 1'b0;
+      taking <= 1'b0;
       fwd_valid <= 1'b0;
       out_half <= 1'b0;
       out_index <= 4'd0;
     end else begin
+      taking <= fwd_ready;
       if (sum_write && sum_branch == 4'd15) begin
         half_full[write_half] <= 1'b1;
         write_half <= !write_half;

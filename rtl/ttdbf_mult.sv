@@ -1,4 +1,4 @@
-// Two-stage signed multiplier, a carry-save tree first and a carry-select final adder second.
+// Two-stage signed multiplier, a carry-save tree first and the final adder second.
 module ttdbf_mult #(
   parameter int A_WIDTH = 16,
   parameter int B_WIDTH = 16
@@ -11,8 +11,6 @@ module ttdbf_mult #(
 
   localparam int WIDTH = A_WIDTH + B_WIDTH;
   localparam int ROWS = B_WIDTH + 1;
-  localparam int SEGMENT = 8;
-  localparam int SEGMENTS = (WIDTH + SEGMENT - 1) / SEGMENT;
 
   // Rows left after a number of 3:2 passes
   function automatic int rows_after(input int passes);
@@ -82,33 +80,8 @@ module ttdbf_mult #(
   end
 
   // FINAL ADDER
-  // Each byte is added for both carries in and the carry selects between them, so no
-  // ripple chain is longer than one segment.
-  logic [SEGMENTS*SEGMENT-1:0] sum_padded;
-  logic [SEGMENTS*SEGMENT-1:0] carry_padded;
-  logic [SEGMENTS*SEGMENT-1:0] total;
-  logic [SEGMENTS:0]           segment_carry;
-
-  assign sum_padded = (SEGMENTS * SEGMENT)'(sum_row);
-  assign carry_padded = (SEGMENTS * SEGMENT)'(carry_row);
-  assign segment_carry[0] = 1'b0;
-
-  for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_segment
-    logic [SEGMENT:0] without_carry;
-    logic [SEGMENT:0] with_carry;
-
-    assign without_carry = {1'b0, sum_padded[segment*SEGMENT +: SEGMENT]}
-                           + {1'b0, carry_padded[segment*SEGMENT +: SEGMENT]};
-    assign with_carry = {1'b0, sum_padded[segment*SEGMENT +: SEGMENT]}
-                        + {1'b0, carry_padded[segment*SEGMENT +: SEGMENT]} + (SEGMENT + 1)'(1);
-    assign total[segment*SEGMENT +: SEGMENT] = segment_carry[segment] ? with_carry[SEGMENT-1:0]
-                                                                      : without_carry[SEGMENT-1:0];
-    assign segment_carry[segment+1] = segment_carry[segment] ? with_carry[SEGMENT]
-                                                             : without_carry[SEGMENT];
-  end
-
   always_ff @(posedge clk) begin
-    product <= total[WIDTH-1:0];
+    product <= sum_row + carry_row;
   end
 
 endmodule

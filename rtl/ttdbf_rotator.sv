@@ -32,28 +32,6 @@ module ttdbf_rotator
   logic [6:0]          valid_line;   // one bit per pipeline stage
   logic [TAG_BITS-1:0] tag_line [7];
 
-  // Carry-select sum modulo 2^40. Each byte is added for both carries in, so no ripple
-  // chain is longer than eight bits, because the mapper would otherwise leave a 38-bit ripple.
-  function automatic logic [39:0] add_select(input logic [39:0] x, input logic [39:0] y);
-    logic [39:0] total;
-    logic        carry;
-    logic [8:0]  without_carry;
-    logic [8:0]  with_carry;
-    carry = 1'b0;
-    for (int base = 0; base < 40; base += 8) begin
-      without_carry = {1'b0, x[base +: 8]} + {1'b0, y[base +: 8]};
-      with_carry = {1'b0, x[base +: 8]} + {1'b0, y[base +: 8]} + 9'd1;
-      total[base +: 8] = carry ? with_carry[7:0] : without_carry[7:0];
-      carry = carry ? with_carry[8] : without_carry[8];
-    end
-    return total;
-  endfunction
-
-  function automatic logic [39:0] add_three(input logic [39:0] x, input logic [39:0] y,
-                                            input logic [39:0] z);
-    return add_select(x ^ y ^ z, ((x & y) | (x & z) | (y & z)) << 1);
-  endfunction
-
   // PHASE
   // The bin index read as a 4-bit signed number is the subband index s. Adding 32 before
   // the top ten bits are taken gives i = R(theta, 6) mod 1024.
@@ -151,8 +129,8 @@ module ttdbf_rotator
   logic signed [22:0] rounded_real;
   logic signed [22:0] rounded_imag;
 
-  assign turned_real = add_three(40'(sum_cosine), ~40'(imag_sum), 40'd16385);
-  assign turned_imag = add_three(40'(sum_cosine), 40'(real_difference), 40'd16384);
+  assign turned_real = 40'(sum_cosine) - 40'(imag_sum) + 40'd16384;
+  assign turned_imag = 40'(sum_cosine) + 40'(real_difference) + 40'd16384;
 
   always_ff @(posedge clk) begin
     rounded_real <= turned_real[37:15];

@@ -62,7 +62,9 @@ module ttdbf_synthesis
 
   // STEP SEQUENCER
   // The history SRAM has a single port, so reads issue only on even cycles and each
-  // write-back lands three cycles later, on an odd one.
+  // write-back lands five cycles after its read, on the other parity. A step reads and
+  // writes one word that no other step of the frame touches, and a beam comes back only
+  // after the seven other beams, so a read never meets a write still in flight.
   logic       even_cycle;
   logic       read_slot;
   logic [5:0] step;
@@ -116,11 +118,11 @@ module ttdbf_synthesis
   logic signed [15:0] window;
   logic signed [19:0] point_real;
   logic signed [19:0] point_imag;
-  logic [2:0]         step_valid;
-  logic [2:0]         step_output;   // n < 8, so the result leaves and zero is stored
+  logic [4:0]         step_valid;
+  logic [4:0]         step_output;   // n < 8, so the result leaves and zero is stored
   logic [2:0]         step_written;  // the beam's history holds data
   logic [8:0]         sram_address;
-  logic [8:0]         step_address [1:2];   // sram_address holds it in the first cycle
+  logic [8:0]         step_address [1:4];   // sram_address holds it in the first cycle
 
   always_ff @(posedge clk) begin
     window <= synthesis_coefficient(step);
@@ -129,16 +131,17 @@ module ttdbf_synthesis
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      step_valid <= 3'b000;
+      step_valid <= 5'b00000;
     else
-      step_valid <= {step_valid[1:0], issue};
+      step_valid <= {step_valid[3:0], issue};
   end
 
   always_ff @(posedge clk) begin
-    step_output <= {step_output[1:0], step[5:3] == 3'd0};
+    step_output <= {step_output[3:0], step[5:3] == 3'd0};
     step_written <= {step_written[1:0], history_written[frame_beam]};
     step_address[1] <= sram_address;
-    step_address[2] <= step_address[1];
+    for (int stage = 2; stage <= 4; stage++)
+      step_address[stage] <= step_address[stage-1];
   end
 
   logic signed [35:0] product_real;
@@ -173,50 +176,28 @@ module ttdbf_synthesis
       sram_enable <= 1'b0;
       sram_write <= 1'b0;
     end else begin
-      sram_enable <= issue || step_valid[2];
-      sram_write <= step_valid[2];
+      sram_enable <= issue || step_valid[4];
+      sram_write <= step_valid[4];
     end
   end
 
+  // result_word is loaded at most every other cycle, so it still holds this step's sum.
   always_ff @(posedge clk) begin
     history_word <= sram_read_data;
-    if (step_valid[2])
-      sram_address <= step_address[2];
+    if (step_valid[4])
+      sram_address <= step_address[4];
     else
       sram_address <= read_address;
-    sram_write_data <= step_output[2] ? 32'd0 : result_word;
+    sram_write_data <= step_output[4] ? 32'd0 : result_word;
   end
-
-  // Carry-select sum modulo 2^40. Each byte is added for both carries in, so no ripple
-  // chain is longer than eight bits, because the mapper would otherwise leave a long ripple.
-  function automatic logic [39:0] add_select(input logic [39:0] x, input logic [39:0] y);
-    logic [39:0] total;
-    logic        carry;
-    logic [8:0]  without_carry;
-    logic [8:0]  with_carry;
-    carry = 1'b0;
-    for (int base = 0; base < 40; base += 8) begin
-      without_carry = {1'b0, x[base +: 8]} + {1'b0, y[base +: 8]};
-      with_carry = {1'b0, x[base +: 8]} + {1'b0, y[base +: 8]} + 9'd1;
-      total[base +: 8] = carry ? with_carry[7:0] : without_carry[7:0];
-      carry = carry ? with_carry[8] : without_carry[8];
-    end
-    return total;
-  endfunction
-
-  function automatic logic [39:0] add_three(input logic [39:0] x, input logic [39:0] y,
-                                            input logic [39:0] z);
-    return add_select(x ^ y ^ z, ((x & y) | (x & z) | (y & z)) << 1);
-  endfunction
 
   // OVERLAP-ADD
   // H + R(g v, 15) is taken as one sum, H + (g v >>> 15) with bit 14 of g v as carry.
+  // The saturated sum is registered before it goes to the queue and the write-back.
   logic signed [15:0] stored_real;
   logic signed [15:0] stored_imag;
   logic signed [21:0] sum_real;
   logic signed [21:0] sum_imag;
-  logic signed [15:0] result_real;
-  logic signed [15:0] result_imag;
 
   function automatic logic signed [15:0] saturate(input logic signed [21:0] value);
     if (value[21:15] != {7{value[15]}})
@@ -226,11 +207,13 @@ module ttdbf_synthesis
 
   assign stored_real = step_written[2] ? history_word[15:0] : 16'sd0;
   assign stored_imag = step_written[2] ? history_word[31:16] : 16'sd0;
-  assign sum_real = 22'(add_three(40'(product_real >>> 15), 40'(stored_real), 40'(product_real[14])));
-  assign sum_imag = 22'(add_three(40'(product_imag >>> 15), 40'(stored_imag), 40'(product_imag[14])));
-  assign result_real = saturate(sum_real);
-  assign result_imag = saturate(sum_imag);
-  assign result_word = {result_imag, result_real};
+  assign sum_real = 22'(product_real >>> 15) + 22'(stored_real) + 22'(product_real[14]);
+  assign sum_imag = 22'(product_imag >>> 15) + 22'(stored_imag) + 22'(product_imag[14]);
+
+  always_ff @(posedge clk) begin
+    if (step_valid[2])
+      result_word <= {saturate(sum_imag), saturate(sum_real)};
+  end
 
   // OUTPUT QUEUE
   // An output step issues only against a free entry, so the queue never overflows and
@@ -242,7 +225,7 @@ module ttdbf_synthesis
   logic        pop;
   logic [1:0]  push_position;
 
-  assign push = step_valid[2] && step_output[2];
+  assign push = step_valid[3] && step_output[3];
   assign pop = out_valid && out_ready;
   assign push_position = queue_count - 2'(pop);
 
@@ -262,7 +245,7 @@ module ttdbf_synthesis
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       if (push && push_position == 2'(entry)) begin
         queue_data[entry] <= result_word;
-        queue_beam[entry] <= step_address[2][8:6];
+        queue_beam[entry] <= step_address[3][8:6];
       end else if (pop && entry < QUEUE_DEPTH - 1) begin
         queue_data[entry] <= queue_data[entry+1];
         queue_beam[entry] <= queue_beam[entry+1];
@@ -278,7 +261,7 @@ module ttdbf_synthesis
     if (!rst_n)
       synthesis_idle <= 1'b1;
     else
-      synthesis_idle <= !ifft_pending && slot_full == 2'b00 && step_valid == 3'b000 && queue_count == 2'd0;
+      synthesis_idle <= !ifft_pending && slot_full == 2'b00 && step_valid == 5'b00000 && queue_count == 2'd0;
   end
 
 endmodule
