@@ -932,7 +932,25 @@ module ttdbf_tb;
     end
     if (effective == 0) fail("swap: writes to the old page stay rejected");
     if (!pending_seen) fail("swap: SWAP_PENDING never seen high");
+
+    // After the swap, page 0 stays free and no swap is pending at every
+    // point of a frame's hand-out on page 1
+    wait_swap_done(40);
+    swap_cycle = dsp_cycle;
+    for (int write = 0; dsp_cycle - swap_cycle < 3 * frame_cycles / 2; write++) begin
+      entry = write % 48;
+      value = mirror[entry] ^ {16'h0200 + 16'(write), 16'h1000, 16'h0003};
+      write_entry(entry, value);
+      read_status(status);
+      if (status[REJECT] || status[SWAP_PENDING]) begin
+        fail($sformatf("swap: STATUS reads %h after a write to page 0 with frames on page 1 and no swap requested", status));
+        break;
+      end
+      mirror[entry] = value;
+    end
+    if (accepted >= frames * FRAME_BEATS) fail("swap: the element stream ended before the writes to page 0 did");
     for (int index = 0; index < 16; index++) check_entry(6 * 8 + index);
+    for (int index = 0; index < 48; index += 5) check_entry(index);
     check_entry(64 + 7 * 8 + 2);
 
     finish_traffic(frames);

@@ -106,7 +106,7 @@ def plane_wave(delays, frequency, amplitude, phase, time, element):
     return amplitude * cmath.exp(2j * math.pi * turn)
 
 
-def make_samples(frames, seed, loud=(), square=()):
+def make_samples(frames, seed, loud=(), square=(), square_quadrature=()):
     rng = random.Random(seed)
     waves = [
         (PAGE_DELAYS[0][3], 0.05, 6000.0, rng.random()),
@@ -117,12 +117,14 @@ def make_samples(frames, seed, loud=(), square=()):
     for time in range(frames * FRAME_SAMPLES):
         gain = 3.4 if time // FRAME_SAMPLES in loud else 1.0
         row = []
-        if time // FRAME_SAMPLES in square:
-            # Full-scale square wave steered at beam 0 of page 0, which overshoots the output range
+        if time // FRAME_SAMPLES in square or time // FRAME_SAMPLES in square_quadrature:
+            # Full-scale square wave steered at beam 0 of page 0. Its partial sums in the
+            # overlap-add overshoot the 16-bit history, in I, or in Q when turned by 90 degrees.
             delays = PAGE_DELAYS[0][0]
+            turn = 1j if time // FRAME_SAMPLES in square_quadrature else 1.0
             for element in range(ELEMENTS):
                 level = 32767.0 if (time + delays[element]) % 16 < 8 else -32767.0
-                row.append(pack_sample(level * cmath.exp(2j * math.pi * CARRIER * delays[element])))
+                row.append(pack_sample(turn * level * cmath.exp(2j * math.pi * CARRIER * delays[element])))
             samples.append(row)
             continue
         for element in range(ELEMENTS):
@@ -171,7 +173,7 @@ def main():
     table = check_table(build_table())
 
     # Long traffic on one page, for the workload, stalls and mid-traffic resets
-    steady = make_samples(72, seed=11, loud=range(40, 46), square=range(30, 36))
+    steady = make_samples(72, seed=11, loud=range(40, 46), square=range(30, 36), square_quadrature=range(50, 56))
     write_case(folder / "steady", table, steady,
                [run_model(steady, table, [page] * 72) for page in range(2)])
 
