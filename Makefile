@@ -1,6 +1,6 @@
 THREADS ?= 8
 DIE_SIZE ?= 2100
-PLACE_DENSITY ?= 0.60
+PLACE_DENSITY ?= 0.45
 UTILIZATION_TARGET ?= 56
 UTILIZATION_TOLERANCE ?= 2
 DESIGN_JSON ?= design.json
@@ -41,10 +41,10 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/floorplan.sett
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/place.settings flow/place.tcl flow/guides.tcl flow/report.tcl flow/scan.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(BUILD_DIR)/3_place.log flow/place.tcl
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/guides.tcl flow/report.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(BUILD_DIR)/4_cts.log flow/cts.tcl
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/guides.tcl flow/report.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(BUILD_DIR)/5_route.log flow/route.tcl
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb flow/finish.tcl $(FLOW_COMMON)
@@ -69,20 +69,78 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py
 
+# HAND-OFF VIEWS
+# Each timing model is written in a session of its own corner.
+.PHONY: views
+VIEWS_DIR = $(BUILD_DIR)/views
+views: $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/ttdbf_slow.lib $(VIEWS_DIR)/ttdbf_fast.lib $(VIEWS_DIR)/ttdbf_typ.lib
+
+$(VIEWS_DIR)/ttdbf.spef: $(BUILD_DIR)/6_final.odb flow/views.tcl $(FLOW_COMMON)
+	mkdir -p $(VIEWS_DIR)
+	$(OPENROAD) -log $(VIEWS_DIR)/views.log flow/views.tcl
+
+$(VIEWS_DIR)/ttdbf_%.lib: $(VIEWS_DIR)/ttdbf.spef flow/timing_model.tcl
+	VIEW_CORNER=$* $(OPENROAD) -log $(VIEWS_DIR)/ttdbf_$*.log flow/timing_model.tcl
+
+# CLOCK TREE REPORT
+# One session per corner, so that no latency mixes two corners.
+.PHONY: clock-report clock-report-fault
+CLOCK_DB ?= $(BUILD_DIR)/4_cts.odb
+clock-report: $(CLOCK_DB)
+	status=0; for corner in slow fast; do \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner $(OPENROAD) -log $(basename $(CLOCK_DB))_clock_$$corner.log \
+	    flow/clock_report.tcl || status=1; \
+	done; exit $$status
+
+# The report must fail on a copy whose SRAM clock pins hang on one register leaf net.
+clock-report-fault: $(BUILD_DIR)/4_cts.odb
+	mkdir -p $(BUILD_DIR)/fault
+	$(OPENROAD) -log $(BUILD_DIR)/fault/break_clock.log flow/break_clock.tcl
+	! CLOCK_DB=$(BUILD_DIR)/fault/4_cts.odb CLOCK_CORNER=slow $(OPENROAD) -log $(BUILD_DIR)/fault/clock_slow.log \
+	  flow/clock_report.tcl
+	for check in sram_offset_slow clock_fanout_slow; do \
+	  grep -q "^CHECK $$check FAIL" $(BUILD_DIR)/fault/clock_slow.log || { echo "$$check was not caught"; exit 1; }; \
+	done
+
 # CHECKS
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) -log $(BUILD_DIR)/check_floorplan.log scripts/check_floorplan.tcl
 
-# The check must fail on a copy with a turned macro, a cell in a keep-out, a pin on the wrong edge and a cut chain.
+# The check must fail on a copy with a turned macro, a cell in a keep-out, a lane register in the north band, a read
+# register far from its pin, a pin on the wrong edge and a cut chain.
 check-floorplan-fault: $(BUILD_DIR)/3_place.odb
 	mkdir -p $(BUILD_DIR)/fault
 	$(OPENROAD) -log $(BUILD_DIR)/fault/break.log scripts/break_floorplan.tcl
 	! CHECK_DB=$(BUILD_DIR)/fault/3_place.odb $(OPENROAD) -log $(BUILD_DIR)/fault/check.log scripts/check_floorplan.tcl
-	for check in macro_orientation keep_out pin_sides scan_chains; do \
+	for check in macro_orientation keep_out bands read_registers pin_sides scan_chains; do \
 	  grep -q "^CHECK $$check FAIL" $(BUILD_DIR)/fault/check.log || { echo "$$check was not caught"; exit 1; }; \
 	done
 
 ci-flow: check-floorplan check-floorplan-fault
+
+# SCAN SHIFT
+.PHONY: scan-shift scan-shift-fault
+SCAN_DB ?= $(BUILD_DIR)/6_final.odb
+SCAN_DIR ?= build/scan
+scan-shift: $(SCAN_DB)
+	SCAN_DB=$(SCAN_DB) SCAN_DIR=$(SCAN_DIR) scripts/scan_shift.sh
+
+# The copy has chains 0 and 1 swapped, 2 floating, 3 cut, 4 one flop short, 5 with a scan enable held low and 6
+# inverted. Each must be caught, and the untouched chain 7 must still pass.
+scan-shift-fault: $(SCAN_DB)
+	mkdir -p $(SCAN_DIR)/fault
+	SCAN_DB=$(SCAN_DB) FAULT_DB=$(SCAN_DIR)/fault/broken.odb openroad -no_init -no_splash -exit -threads 2 \
+	  -log $(SCAN_DIR)/fault/break.log scripts/break_scan.tcl
+	! SCAN_DB=$(SCAN_DIR)/fault/broken.odb SCAN_DIR=$(SCAN_DIR)/fault scripts/scan_shift.sh > $(SCAN_DIR)/fault/scan_shift.log
+	unchained=$$(sed -n 's/^BREAK unchained //p' $(SCAN_DIR)/fault/break.log); \
+	for line in 'chain 0 ends on scan_out\[1\]' 'chain 1 ends on scan_out\[0\]' 'chain 2 is cut' 'chain 3 is cut' \
+	  "$$unchained scan flops are in no chain"; do \
+	  grep -q "^SCAN_SHIFT trace problem $$line" $(SCAN_DIR)/fault/scan_shift.log || { echo "trace missed: $$line"; exit 1; }; \
+	done
+	for chain in 0 1 2 3 5 6; do \
+	  test $$(grep -c "^SCAN_SHIFT chain $$chain .* FAIL$$" $(SCAN_DIR)/fault/scan_shift.log) -eq 2 || { echo "simulation missed chain $$chain"; exit 1; }; \
+	done
+	test $$(grep -c "^SCAN_SHIFT chain 7 .* PASS$$" $(SCAN_DIR)/fault/scan_shift.log) -eq 2 || { echo "the untouched chain 7 failed"; exit 1; }
 
 # CONGESTION
 congestion: $(BUILD_DIR)/3_place.odb
@@ -111,6 +169,12 @@ cases:
 bench:
 	signoff run signoff/ttdbf.toml --only lock,design,bench --out build/signoff/bench
 
+# FOUR-STATE SIMULATION
+.PHONY: fourstate
+FOURSTATE_DIR ?= build/fourstate
+fourstate:
+	scripts/fourstate.sh . $(FOURSTATE_DIR)
+
 # EARLY SIGN-OFF
 early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/ttdbf.toml --early $(BUILD_DIR)/3_place.odb --out build/signoff/early
@@ -123,5 +187,8 @@ ci: model-test tables-check
 	$(MAKE) ci-flow
 
 # FULL SIGN-OFF
-signoff: finish
-	signoff run signoff/ttdbf.toml --out build/signoff/ttdbf
+signoff: finish views
+	status=0; \
+	signoff run signoff/ttdbf.toml --out build/signoff/ttdbf || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(BUILD_DIR)/6_final.odb || status=1; \
+	exit $$status

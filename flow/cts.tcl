@@ -5,16 +5,197 @@ source flow/guides.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# SRAM CLOCK ROOT
+# The SRAM clock pins move to a net of their own behind one buffer, so the tree builder gives them a tree of their own.
+set port_net [$block findNet clk_dsp]
+set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_sram_root]
+set sram_net [odb::dbNet_create $block clknet_sram_root]
+$sram_net setSigType CLOCK
+[$sram_root findITerm A] connect $port_net
+[$sram_root findITerm X] connect $sram_net
+set sram_clock_pins {}
+set x 0
+set y 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach name {A_CLK B_CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    if {[$iterm getNet] ne $port_net} {
+      error "[$inst getName]/$name is on [[$iterm getNet] getName], not clk_dsp"
+    }
+    dict lappend sram_clock_pins $inst $iterm
+    $iterm disconnect
+    $iterm connect $sram_net
+    set pin [$iterm getBBox]
+    incr x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    incr y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  }
+}
+set pin_count [llength [concat {*}[dict values $sram_clock_pins]]]
+$sram_root setLocation [expr {$x / $pin_count}] [expr {$y / $pin_count}]
+$sram_root setPlacementStatus PLACED
+puts "CTS sram_macros [dict size $sram_clock_pins] sram_clock_pins $pin_count"
+
+# SRAM INPUT DELAY CELLS
+# Every SRAM input that logic drives gets one delay cell at its pin. The macros hold their inputs for about 1 ns at the
+# slow corner, and the early SRAM clock gives back only 0.3 ns of it.
+set delay_master sg13g2_dlygate4sd3_1
+set delay_cells {}
+foreach inst [dict keys $sram_clock_pins] {
+  set macro [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] in [list NULL $sram_net]} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+    set pin [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    if {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]} {
+      set y [expr {[ord::dbu_to_microns [$macro yMin]] - $macro_halo - 2.0}]
+    } else {
+      set y [expr {[ord::dbu_to_microns [$macro yMax]] + $macro_halo + 2.0}]
+    }
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set index [llength $delay_cells]
+    set cell [insert_buffer -buffer_cell $delay_master -load_pins [sta::find_pin $pin_name] -location [list $x $y] \
+      -buffer_name sram_hold_$index -net_name sram_hold_net_$index]
+    lappend delay_cells [sta::sta_to_db_inst $cell]
+  }
+}
+puts "CTS sram_delay_cells [llength $delay_cells]"
+join_regions
+detailed_placement -max_displacement {1000 300}
+
+# The tree builder can put a buffer beyond the core edge, where the legalizer does not find a row for it. Such cells
+# are pulled back to the edge before each legalization.
+proc pull_into_core {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set inside_x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set inside_y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    if {$inside_x != $x || $inside_y != $y} {
+      $inst setLocation $inside_x $inside_y
+      incr moved
+    }
+  }
+  puts "CTS cells_pulled_into_core $moved"
+}
+
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree as well, so leaf clusters hold at most eight sinks.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+clock_tree_synthesis -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -apply_ndr none
+  -distance_between_buffers 200 -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The tree builder hangs the SRAM root on a leaf of the register tree, as it does a clock gate. The root moves to the
+# clock port instead, and a tree buffer left without a load goes.
+set net [[$sram_root findITerm A] getNet]
+[$sram_root findITerm A] disconnect
+[$sram_root findITerm A] connect $port_net
+set removed 0
+while {$net ne $port_net && [llength [$net getITerms]] == 1} {
+  set driver [[$net getFirstOutput] getInst]
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  set net $input
+  incr removed
+}
+puts "CTS sram_root_moved_to_port tree_buffers_removed $removed"
+estimate_parasitics -placement
 repair_clock_nets
+estimate_parasitics -placement
+
+# SRAM CLOCK OFFSET
+# The SRAM tree is shorter than the register tree, so buffer stages go in front of its root and then in front of each
+# SRAM's own pins. A stage stays only if it brings the SRAM nearer to 0.3 ns ahead of the registers' mean at the slow
+# corner. Arrivals are late ones, since this session holds both corners.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc offset_error {pins} {
+  global register_latency sram_offset
+  return [expr {$register_latency - [mean_arrival $pins] - $sram_offset}]
+}
+
+# Puts one buffer in front of the pins and keeps it if the error at the measured pins shrinks.
+proc try_stage {pins measured name} {
+  set before [offset_error $measured]
+  lassign [sta::pin_location [lindex $pins 0]] x y
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+    -location [list [expr {1e6 * $x}] [expr {1e6 * $y}]] -buffer_name clkbuf_sram_$name -net_name clknet_sram_$name]]
+  estimate_parasitics -placement
+  if {abs([offset_error $measured]) < abs($before)} {
+    return 1
+  }
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+  return 0
+}
+
+set register_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+  if {[$master isBlock] || [string match *lgcp* [$master getName]]} continue
+  if {[get_name [lindex [get_property $pin clocks] 0]] eq "clk_dsp"} {
+    lappend register_pins $pin
+  }
+}
+set register_latency [mean_arrival $register_pins]
+# Late arrivals carry the 5% derate, so the 0.3 ns target scales with them.
+set sram_offset [expr {0.30 * 1.05}]
+
+# The root stages are judged at the latest SRAM.
+set macro_pins {}
+dict for {inst iterms} $sram_clock_pins {
+  foreach iterm $iterms {
+    dict lappend macro_pins $inst [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+set latest {}
+dict for {inst pins} $macro_pins {
+  if {![llength $latest] || [mean_arrival $pins] > [mean_arrival $latest]} {
+    set latest $pins
+  }
+}
+set stages 0
+while {[offset_error $latest] > 0 && [try_stage [list [sta::find_pin clkbuf_sram_root/A]] $latest root_$stages]} {
+  incr stages
+}
+puts "CTS sram_root_stages $stages"
+
+set macro_index 0
+dict for {inst pins} $macro_pins {
+  set stages 0
+  while {[offset_error $pins] > 0 && [try_stage $pins $pins macro_${macro_index}_$stages]} {
+    incr stages
+  }
+  puts "CTS sram_offset_slow_late_ns [$inst getName] [format %.3f [expr {$sram_offset + [offset_error $pins]}]] stages $stages"
+  incr macro_index
+}
+pull_into_core
 join_regions
-detailed_placement
+detailed_placement -max_displacement {1000 300}
 
 # The port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
@@ -24,8 +205,9 @@ read_sdc $sdc_func
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
+pull_into_core
 join_regions
-detailed_placement
+detailed_placement -max_displacement {1000 300}
 optimize_mirroring
 check_placement -verbose
 global_connect
@@ -35,7 +217,13 @@ write_db $build_dir/4_cts.odb
 # REPORTS
 estimate_parasitics -placement
 source flow/report.tcl
-report_clock_skew
+set kept 0
+foreach inst [$block getInsts] {
+  if {[string match sram_hold_* [$inst getName]] && [[$inst getMaster] getName] eq $delay_master} {
+    incr kept
+  }
+}
+puts "REPORT sram_delay_cells $kept"
 set fast [sta::find_scene fast]
 puts "REPORT hold_wns_slow_ns [format %.3f [expr {1e9 * [sta::worst_slack_scene $slow min]}]]"
 puts "REPORT hold_wns_fast_ns [format %.3f [expr {1e9 * [sta::worst_slack_scene $fast min]}]]"

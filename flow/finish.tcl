@@ -4,8 +4,8 @@ source flow/open.tcl
 set block [ord::get_db_block]
 
 # FILL
-# Only plain fill cells: decap cells placed after routing can break spacing to the wires.
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+# Only plain fill cells, because decap cells placed after routing can break spacing to the wires.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 

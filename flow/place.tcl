@@ -11,14 +11,120 @@ set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 
+# Every flop of the kit has a reset pin, and synthesis ties the pin of a flop without reset high, one tie cell a pin.
+# Pins close together share one tie cell, up to the fanout limit of eight.
+proc share_tie_cells {master_name pin_name} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set master [$db findMaster $master_name]
+  set band [ord::microns_to_dbu 20]
+  set reach [ord::microns_to_dbu 60]
+  set loads {}
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} continue
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      set row [expr {$y / $band}]
+      lappend loads [list $row [expr {$row % 2 ? -$x : $x}] $x $y $iterm]
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+
+  set groups {}
+  set group {}
+  foreach load $loads {
+    if {[llength $group]} {
+      lassign [lindex $group 0] - - x0 y0
+      lassign $load - - x y
+      if {[llength $group] == 8 || abs($x - $x0) + abs($y - $y0) > $reach} {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group $load
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+
+  set index 0
+  foreach group $groups {
+    set x_sum 0
+    set y_sum 0
+    foreach load $group {
+      lassign $load - - x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    set name "tie_${master_name}_$index"
+    set inst [odb::dbInst_create $block $master $name]
+    # A net must not share its name with the cell, because Verilog keeps both in one name space.
+    set net [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm $pin_name] connect $net
+    foreach load $group {
+      [lindex $load 4] connect $net
+    }
+    $inst setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+  puts "TIES $master_name removed $removed inserted $index pins [llength $loads]"
+}
+
 # GLOBAL PLACEMENT
-set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
+# The placer raises the target to what each region needs, so the north band fills its area while the middle band and
+# the channels spread out at 0.45 instead of gathering into a column.
+set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.45}]
 # The timing-driven mode stops with RSZ-2008 inside its own rebuffering on this netlist, so placement is driven by
 # wirelength and routability, and timing is repaired afterwards.
 global_placement -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
+# READ REGISTERS
+# The global placer pulls the delay lines' read-data registers towards the lanes, up to 350 um along the channel. Every
+# register behind a macro's read data goes back to the row beside its pin, because the macro's clock to read data
+# leaves about 1 ns for the wire and the setup.
+set halo [ord::microns_to_dbu $macro_halo]
+set core_y [[$block getCoreArea] yMin]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set facing_down [expr {[$inst getOrient] in {R0 MY}}]
+  foreach iterm [$inst getITerms] {
+    if {![string match *_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] - pin_x
+    foreach load [[$iterm getNet] getITerms] {
+      set register [$load getInst]
+      set master [$register getMaster]
+      if {$register eq $inst || ![$master isSequential]} continue
+      set row [$master getHeight]
+      if {$facing_down} {
+        set y [expr {$core_y + (([$box yMin] - $halo - $core_y) / $row - 1) * $row}]
+      } else {
+        set y [expr {$core_y + (([$box yMax] + $halo - $core_y + $row - 1) / $row) * $row}]
+      }
+      set x [expr {min(max($pin_x - [$master getWidth] / 2, [$box xMin]), [$box xMax] - [$master getWidth])}]
+      $register setLocation $x $y
+    }
+  }
+}
+
 # SCAN CHAINS
 stitch_scan_chains
+
+# TIE CELLS
+share_tie_cells [lindex $tie_high 0] [lindex $tie_high 1]
+share_tie_cells [lindex $tie_low 0] [lindex $tie_low 1]
 
 # PORT BUFFERS AND DESIGN REPAIR
 # The test controls are constant in both modes, and the resizer leaves constant nets alone. Their case analysis is
@@ -29,10 +135,37 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
+# TIMING REPAIR
+# The margin covers what legalization and the later detailed placement take back.
+set setup_margin 0.2
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
 # DETAILED PLACEMENT
-join_regions
 # Repair buffers can land over a macro or deep in a region, further than the default search reaches.
-detailed_placement -max_displacement {1000 300}
+proc legalize {} {
+  global build_dir
+  join_regions
+  if {[catch {detailed_placement -max_displacement {1000 300}} error]} {
+    write_db $build_dir/3_place_failed.odb
+    error "detailed placement failed: $error"
+  }
+}
+legalize
+
+# ELECTRICAL REPAIR
+# Buffers on nets that cross a macro column land over the macros, and legalization moves them up to 350 um to the
+# nearest free row. The write-data and address nets to the delay lines then exceed the pins' slew limit, so design
+# repair runs again on the legal placement, with a margin, and its buffers are legalized in turn, until nothing is left
+# or three rounds have run.
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "PLACE electrical_round $round violations $violations"
+  if {!$violations} break
+  repair_design -slew_margin 20 -cap_margin 20
+  legalize
+}
 optimize_mirroring
 global_connect
 

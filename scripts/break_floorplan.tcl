@@ -23,6 +23,25 @@ set history [lindex [get_cells -hier -filter "ref_name == $history_master"] 0]
 set box [[$block findInst [get_full_name $history]] getBBox]
 $inst setLocation [$box xMin] [expr {[$box yMin] - [ord::microns_to_dbu 4.0]}]
 
+# A lane register in the north band
+foreach lane_flop [$block getInsts] {
+  if {[string match g_lane* [$lane_flop getName]] && [string match sg13g2_sdf* [[$lane_flop getMaster] getName]] && $lane_flop ne $inst} {
+    break
+  }
+}
+set die [$block getDieArea]
+$lane_flop setLocation [expr {[$die xMax] / 2}] [expr {[$die yMax] - [ord::microns_to_dbu 100.0]}]
+
+# A read-data register 300 um along the channel from its pin
+set macro [sta::sta_to_db_inst [lindex [get_cells -hier -filter "ref_name == $delay_line_master"] end]]
+foreach load [[[$macro findITerm {B_DOUT[0]}] getNet] getITerms] {
+  set register [$load getInst]
+  if {$register ne $macro} {
+    lassign [$register getLocation] x y
+    $register setLocation [expr {$x + [ord::microns_to_dbu 300.0]}] $y
+  }
+}
+
 # An element pin on the south edge
 place_pin -pin_name s_elem_tvalid -layer Metal2 -location {300 0} -pin_size {0.3 0.6} -force_to_die_boundary
 

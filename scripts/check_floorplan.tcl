@@ -128,6 +128,77 @@ foreach macro $macros {
 }
 report_check keep_out $problems
 
+# BANDS
+# The lanes, the arbiter and the dispatcher stay between the columns, and the FFT, rotator, accumulators and synthesis
+# bank above them. Only registers and instantiated cells keep their unit's name, so those are the ones held. A turned
+# macro fails the orientation check and is left out here.
+set problems {}
+if {[dict size $delay_lines] == 8} {
+  set west_right 0
+  set east_left [$die xMax]
+  set columns_top 0
+  set columns_bottom [$die yMax]
+  dict for {element inst} $delay_lines {
+    if {[$inst getOrient] ni {R0 MX MY R180}} continue
+    set box [$inst getBBox]
+    if {$element < 4} {
+      set west_right [expr {max($west_right, [$box xMax])}]
+    } else {
+      set east_left [expr {min($east_left, [$box xMin])}]
+    }
+    set columns_top [expr {max($columns_top, [$box yMax])}]
+    set columns_bottom [expr {min($columns_bottom, [$box yMin])}]
+  }
+  foreach inst $cells {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[regexp {^(g_lane|u_lane_arbiter|u_dispatch)[.\\]} $name]} {
+      if {[$box xMin] < $west_right || [$box xMax] > $east_left || [$box yMin] < $columns_bottom || [$box yMax] > $columns_top} {
+        lappend problems "$name lies outside the middle band"
+      }
+    } elseif {[regexp {^(u_fft|u_rotator|u_beam_accum|u_synthesis)\.} $name]} {
+      if {[$box yMin] < $columns_top} {
+        lappend problems "$name lies below the north band"
+      }
+    }
+  }
+} else {
+  lappend problems "the bands need all eight delay lines"
+}
+report_check bands $problems
+
+# READ REGISTERS
+# Every register behind a macro's read data sits within 100 um of its pin, which the macro's clock to read data needs,
+# and nothing else loads the pin.
+set problems {}
+set registers 0
+foreach macro $macros {
+  if {[$macro getOrient] ni {R0 MX MY R180}} continue
+  foreach iterm [$macro getITerms] {
+    if {![string match *_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    foreach load [[$iterm getNet] getITerms] {
+      set register [$load getInst]
+      if {$register eq $macro} continue
+      if {![[$register getMaster] isSequential]} {
+        lappend problems "[$macro getName]/[[$iterm getMTerm] getName] also drives [$register getName]"
+        continue
+      }
+      incr registers
+      set box [$register getBBox]
+      set distance [microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]]
+      if {$distance > 100.0} {
+        lappend problems "[$register getName] is [format %.0f $distance] um from [$macro getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+if {!$registers} {
+  lappend problems "no register on any macro read-data pin"
+}
+puts "CHECK read_registers $registers"
+report_check read_registers $problems
+
 # PIN SIDES
 # Element pins at the height of the back-to-back gap, beam pins north of the macro columns, the rest on the south edge.
 set problems {}
