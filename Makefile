@@ -14,7 +14,7 @@ RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON) 2>/dev/null)
 FLOW_COMMON = flow/config.tcl flow/open.tcl constraints/ttdbf_func.sdc
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route finish congestion image ci-flow check-floorplan check-floorplan-fault clean-flow
+.PHONY: synth floorplan place cts route finish congestion image layout-image ci-flow check-floorplan check-floorplan-fault clean-flow
 
 # FLOW STAGES
 synth: $(BUILD_DIR)/1_synth.v
@@ -41,10 +41,10 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/floorplan.sett
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/place.settings flow/place.tcl flow/guides.tcl flow/report.tcl flow/scan.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(BUILD_DIR)/3_place.log flow/place.tcl
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/guides.tcl flow/report.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/sram_clock.tcl flow/guides.tcl flow/report.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(BUILD_DIR)/4_cts.log flow/cts.tcl
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/guides.tcl flow/report.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/sram_clock.tcl flow/guides.tcl flow/report.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(BUILD_DIR)/5_route.log flow/route.tcl
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb flow/finish.tcl $(FLOW_COMMON)
@@ -150,7 +150,13 @@ congestion: $(BUILD_DIR)/3_place.odb
 image: $(BUILD_DIR)/3_place.png
 $(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/klayout.lyt flow/image.py
 	klayout -zz -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd def_file=$(BUILD_DIR)/3_place.def \
-	  -rd layer_file=$(PLATFORM_DIR)/sg13g2.lyp -rd image_file=$@ -r flow/image.py
+	  -rd image_file=$@ -r flow/image.py
+
+# The routed picture of the README.
+layout-image: $(BUILD_DIR)/6_final.png
+$(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt flow/layout_image.py
+	klayout -zz -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd def_file=$(BUILD_DIR)/6_final.def \
+	  -rd layer_file=$(PLATFORM_DIR)/sg13g2.lyp -rd image_file=$@ -r flow/layout_image.py
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
@@ -185,10 +191,15 @@ ci: model-test tables-check
 	SKIP_CONGESTION=1 $(MAKE) place
 	$(MAKE) early
 	$(MAKE) ci-flow
+	$(MAKE) fourstate
 
 # FULL SIGN-OFF
 signoff: finish views
 	status=0; \
 	signoff run signoff/ttdbf.toml --out build/signoff/ttdbf || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(BUILD_DIR)/6_final.odb || status=1; \
+	$(MAKE) scan-shift SCAN_DB=$(BUILD_DIR)/6_final.odb || status=1; \
+	$(MAKE) scan-shift-fault SCAN_DB=$(BUILD_DIR)/6_final.odb || status=1; \
+	$(MAKE) fourstate || status=1; \
+	$(MAKE) check-floorplan || status=1; \
 	exit $$status

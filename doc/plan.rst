@@ -437,6 +437,25 @@ macro and band position from the outline.
   end of the east edge, and the register port, scan, clocks and resets on the
   south edge.
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit ``96a3545``. Later RTL changes need a reason from
+a report, a review or a failing test.
+
+The outline follows from the placed cell area of that RTL after scan
+insertion, tie sharing and timing repair, 1.0755 mm^2 in the placement of
+commit ``781db18`` (66,583 cells). With the macros:
+
+* macros: 8 x 685.49 x 219.77 + 596.48 x 118.78 + 416.64 x 191.34 um^2
+  = 1.3558 mm^2
+* core at 56%: (1.0755 + 1.3558) / 0.56 = 4.342 mm^2, a square of 2,084 um
+* die: core plus a 10 um margin on each side, 2,104 um
+
+We fix the die at 2,100 um (core 2,080 um), which gives 56.2%. The middle
+band between the columns is then 649 um wide. Clock tree, hold and repair cells come on top of
+this figure and are not counted in the outline.
+
 Power grid
 ----------
 
