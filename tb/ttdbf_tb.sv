@@ -764,9 +764,10 @@ module ttdbf_tb;
   endtask
 
   // TEST: STALLS
-  // Random one-cycle drops of m_beam_tready, random gaps in s_elem_tvalid and,
-  // once the delay lines have wrapped, a stall of three frames that starts
-  // and ends on a frame boundary of the beam stream.
+  // Random one-cycle drops of m_beam_tready, random gaps in s_elem_tvalid,
+  // a stall after the last sample of each beam in turn and, once the delay
+  // lines have wrapped, a stall of three frames that starts and ends on a
+  // frame boundary of the beam stream.
   task automatic test_stalls();
     int frames;
     int stall_frame;
@@ -780,6 +781,20 @@ module ttdbf_tb;
     gap_longest = 6;
     start_run(1'b0);
     traffic(0, 0, frames);
+
+    // Stalls at beam boundaries
+    // Each stall holds sample 7 of a beam in the output register and lasts
+    // two beam times, so the first sample of the next beam waits behind it in
+    // the skid entry and leaves with its own beam index.
+    for (int beam = 0; beam < 8; beam++) begin
+      stall_at = (2 + beam) * FRAME_BEATS + beam * 8 + 7;
+      while (mon_index < stall_at) @(posedge clk_dsp);
+      repeat (frame_cycles / 4) @(posedge clk_dsp);
+      if (mon_index != stall_at) fail($sformatf("stalls: a beat was taken during the stall at the end of beam %0d", beam));
+      @(negedge clk_dsp);
+      stall_at = -1;
+      ready_mode = READY_RANDOM;
+    end
 
     stall_frame = frames - 8;
     stall_at = stall_frame * FRAME_BEATS;
