@@ -170,8 +170,9 @@ place_pin_row $ports_scan south Metal2 [expr {$table_right + 80.0}] [expr {$tabl
 
 # MODULE GUIDES
 # The middle band holds the lanes, the arbiter, the dispatcher and the delay lines' write pipeline, which feeds both
-# columns, and the FFT, rotator, accumulators, synthesis and beam output go to the north band. Flat synthesis keeps module names only on flops and instantiated cells, so each
-# guide also takes the logic cone in front of its flops. Both placers keep a cell of no group out of every region.
+# columns, and the FFT, rotator, accumulators, synthesis and beam output go to the north band. Flat synthesis keeps
+# module names only on flops and instantiated cells, so each guide also takes the logic cone in front of its flops.
+# Both placers keep a cell of no group out of every region.
 proc join_cone {group queue} {
   for {set next 0} {$next < [llength $queue]} {incr next} {
     foreach iterm [[lindex $queue $next] getITerms] {
@@ -305,11 +306,10 @@ for {set pass 0} {$pass < 8} {incr pass} {
 # Every delay line's read data is captured at its pins, so the registers behind its B_DOUT pins stay in the pin channel
 # that the macro faces. Nothing crosses a column north to south, so a register in the wrong channel is unroutable.
 set channels {}
+set channel [ord::microns_to_dbu $pin_channel]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $delay_line_master} continue
   set box [$inst getBBox]
-  set halo [ord::microns_to_dbu $macro_halo]
-  set channel [ord::microns_to_dbu $pin_channel]
   if {[$inst getOrient] in {R0 MY}} {
     set channel_box [list [$box xMin] [expr {[$box yMin] - $channel + $halo}] [$box xMax] [expr {[$box yMin] - $halo}]]
   } else {

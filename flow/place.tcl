@@ -11,8 +11,9 @@ set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 
-# Every flop of the kit has a reset pin, and synthesis ties the pin of a flop without reset high, one tie cell a pin.
-# Pins close together share one tie cell, up to the fanout limit of eight.
+# Every flop of the kit has a reset pin, which is tied high on a flop without reset, and repair_tie_fanout in the
+# floorplan gives each tied pin a tie cell of its own. Pins close together share one tie cell here, up to the fanout
+# limit of eight.
 proc share_tie_cells {master_name pin_name} {
   set db [ord::get_db]
   set block [ord::get_db_block]
