@@ -429,10 +429,14 @@ macro and band position from the outline.
   the lanes sit level with the gap.
 * The read-data registers line the channels under the macro pins. The
   farthest read bit is about 1.2 mm from its lane.
-* The middle band holds only the lanes, the arbiter and the dispatcher (about
-  0.2 mm^2). The FFT, rotator, accumulators, synthesis bank and beam output
-  (about 0.3 mm^2) go in the north band, with the history SRAM pins down. The
-  steering table sits in the south band, pins up, beside the register port.
+* The middle band holds the lanes, the arbiter, the dispatcher and the delay
+  lines' write pipeline, which feeds both columns (about 0.2 mm^2). The gaps
+  between back-to-back pairs are held to 30% density, so the element
+  registers find room there without filling them. The FFT, rotator, accumulators, synthesis bank and beam output
+  (about 0.3 mm^2) go in the north band, with the history SRAM on the core's
+  north edge, pins down. The steering table sits on the south edge, pins up,
+  with the register port pins west of it and the clock, reset and scan pins
+  east of it.
 * Element pins are on the west edge level with the gap, beam pins at the north
   end of the east edge, and the register port, scan, clocks and resets on the
   south edge.

@@ -15,4 +15,4 @@ while not layer.at_end():
     layer.next()
 view.max_hier()
 view.zoom_fit()
-view.save_image(image_file, 1600, 1600)
+view.save_image(image_file, 800, 800)

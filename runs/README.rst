@@ -58,3 +58,46 @@ until the stage that measures them.
      -
      - 63,517 cells, 1.019 mm2, die 2,060 um, 57%
      - placement_2.rst
+   * - place_3
+     - 96a3545 (RTL), repair script on the placement under development
+     - detailed placement
+     - -0.102
+     - -0.2
+     -
+     -
+     -
+     - 66,514 cells, 1.074 mm2, die 2,100 um
+     - placement_3.rst
+   * - route_1
+     - 96a3545 (RTL), flow between 70c512f and 781db18
+     - full sign-off
+     - -0.861
+     - -3.157
+     - -0.100
+     - 0
+     - 0 (router)
+     - 71,916 cells, 1.226 mm2, die 2,100 um
+     - route_1.rst
+   * - place_4
+     - e2fb23c (CI of 47a9d2b gives the same figures)
+     - detailed placement, congestion route
+     - +0.189
+     - 0
+     -
+     - 0
+     -
+     - 66,583 cells, 1.0755 mm2, 56.3%
+     - route_2.rst
+   * - route_2
+     - e2fb23c
+     - full sign-off
+     - -0.720
+     - -2.163
+     - -0.066 (shift, fast)
+     - 0
+     - DRCROW
+     - 73,647 cells, 1.254 mm2, die 2,100 um
+     - route_2.rst
+
+``runs/signoff.csv`` holds the main figures of route_2. It is written by
+``signoff run signoff/ttdbf.toml --record`` and is not edited by hand.
