@@ -95,7 +95,7 @@ until the stage that measures them.
      - -2.163
      - -0.066 (shift, fast)
      - 0
-     - DRCROW
+     - 0 (sign-off DRC)
      - 73,647 cells, 1.254 mm2, die 2,100 um
      - route_2.rst
 

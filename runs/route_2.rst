@@ -25,6 +25,22 @@ command on its extraction with 5% OCV. The hold miss is in shift mode at the
 fast corner (``scan_in[1]`` to a write-data register of delay line 0);
 func hold is met at all corners.
 
+The paths that the plan names, at placement (ideal clocks, estimated wires,
+slow corner), with the slack of the worst endpoint of each kind:
+
+===============================================================  ==========
+path                                                             slack (ns)
+===============================================================  ==========
+delay-line read data to its read-data register                   +1.19
+history SRAM read data to ``history_word``                       +1.38
+steering table read data to the lane's ``table_data``            +2.53
+lane request register to a delay line's ``B_ADDR``               +2.65
+read-data register through the lane select to ``sample_real``    +4.36
+===============================================================  ==========
+
+The port paths meet the four budgets of the plan in the sign-off run below
+(the slack check times every port against its budget).
+
 Global routing ended without overflow. Detailed routing went from 16,881
 violations to 0 in eight passes. ``check_antennas`` then found 16 nets, and
 two rounds of diode repair and routing left none::
@@ -40,7 +56,9 @@ Passed: design, size, bench, coverage, mutants, gatesim, equiv, structure,
 crossings (after the register bridge's crossings were listed), placement,
 macros, grid, routing, antenna, power, IR drop (0.14% on VDD and 0.17% on
 VSS, static, with ideal supplies at the block's TopMetal1 pins), corners,
-parasitics, sdc, constrained, exceptions and LVS. DRC: DRCNOTE.
+parasitics, sdc, constrained, exceptions, LVS and DRC.
+The DRC note says that density was not checked, and the SRAMs are the kit's
+layouts, not checked inside.
 
 Open:
 

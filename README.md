@@ -33,7 +33,7 @@ sign-off command on extracted parasitics, with 5% OCV.
 | utilization | 56% at RTL freeze | 56.3% placed at 2,100 um | place_4 |
 | static IR drop | 3% per rail | 0.14% VDD, 0.17% VSS (static, ideal supplies at the block pins) | route_2 |
 | layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | met (sign-off routing and grid checks) | route_2 |
-| DRC, LVS | no violation | DRCRESULT; LVS clean | route_2 |
+| DRC, LVS | no violation | DRC clean (density not checked, SRAM insides are the kit's); LVS clean | route_2 |
 
 ## What is closed and open
 
