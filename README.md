@@ -83,6 +83,10 @@ Open (each stands in `signoff/pending` with its figure):
 * The sign-off `rtl` check pairs about 300 FFT registers with nothing in the
   netlist; cause not found yet (equivalence with synthesis passes).
 * Cell count 66,583 against the estimate of 32,000 at the nearest lane count.
+* `make signoff` has not been run end to end as one command. Its parts ran
+  on route_2's build (flow to GDS, the sign-off command, the clock report,
+  the four-state simulation), but the scan shift simulation so far only on a
+  placed database. The hand-off views (`make views`) were not checked.
 * The I/O ECO revision and the hand-off of both revisions.
 
 ## Using the repository
