@@ -48,9 +48,15 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/sram_clock.tc
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/parasitics.tcl flow/extract.tcl constraints/ttdbf_flow_hold.sdc flow/sram_clock.tcl flow/guides.tcl flow/report.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(BUILD_DIR)/5_route.log flow/route.tcl
 
-# Repair on the extracted wires, then route again
-$(BUILD_DIR)/5_closure.odb: $(BUILD_DIR)/5_route.odb flow/closure.tcl flow/parasitics.tcl flow/extract.tcl constraints/ttdbf_flow_hold.sdc flow/report.tcl $(FLOW_COMMON)
-	$(OPENROAD) -log $(BUILD_DIR)/5_closure.log flow/closure.tcl
+# Repair on the extracted wires, then route again, in three rounds: each round extracts what the one before routed.
+# A round with nothing to repair writes its input unchanged.
+CLOSURE_DEPS = flow/closure.tcl flow/parasitics.tcl flow/extract.tcl constraints/ttdbf_flow_hold.sdc flow/report.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/5_closure_1.odb: $(BUILD_DIR)/5_route.odb $(CLOSURE_DEPS)
+	CLOSURE_INPUT=$< CLOSURE_NAME=5_closure_1 $(OPENROAD) -log $(BUILD_DIR)/5_closure_1.log flow/closure.tcl
+$(BUILD_DIR)/5_closure_2.odb: $(BUILD_DIR)/5_closure_1.odb $(CLOSURE_DEPS)
+	CLOSURE_INPUT=$< CLOSURE_NAME=5_closure_2 $(OPENROAD) -log $(BUILD_DIR)/5_closure_2.log flow/closure.tcl
+$(BUILD_DIR)/5_closure.odb: $(BUILD_DIR)/5_closure_2.odb $(CLOSURE_DEPS)
+	CLOSURE_INPUT=$< CLOSURE_NAME=5_closure $(OPENROAD) -log $(BUILD_DIR)/5_closure.log flow/closure.tcl
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_closure.odb flow/finish.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(BUILD_DIR)/6_finish.log flow/finish.tcl

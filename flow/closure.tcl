@@ -1,5 +1,10 @@
 source flow/config.tcl
-set stage_input $build_dir/5_route.odb
+# ROUNDS
+# The stage runs in rounds, each a session of its own, because extraction and detailed routing can't share one. A
+# round repairs on the parasitics that sign-off would extract from its input; the wires it reroutes are estimated
+# until the next round extracts them. CLOSURE_INPUT names the round's input and CLOSURE_NAME its output.
+set stage_input [expr {[info exists ::env(CLOSURE_INPUT)] ? $::env(CLOSURE_INPUT) : "$build_dir/5_route.odb"}]
+set stage_name [expr {[info exists ::env(CLOSURE_NAME)] ? $::env(CLOSURE_NAME) : "5_closure"}]
 source flow/open.tcl
 set block [ord::get_db_block]
 
@@ -7,7 +12,7 @@ set block [ord::get_db_block]
 # The constraints are read again once the wires are extracted, as sign-off reads them. The flow hold file adds the
 # shift paths, so one session repairs hold in both modes.
 source flow/parasitics.tcl
-read_corner_parasitics $stage_input 5_closure_input
+read_corner_parasitics $stage_input ${stage_name}_input
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set sdc_flow_hold constraints/ttdbf_flow_hold.sdc
@@ -173,8 +178,8 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-set congestion_file $build_dir/5_closure_congestion.rpt
-set route_args [list -output_drc $build_dir/5_closure_drc.rpt -droute_end_iter 64 -verbose 1]
+set congestion_file $build_dir/${stage_name}_congestion.rpt
+set route_args [list -output_drc $build_dir/${stage_name}_drc.rpt -droute_end_iter 64 -verbose 1]
 
 # FANOUT
 # repair_design left one lane decode net with nine loads in two full runs, so a data net above the kit's 8 loads gets
@@ -204,24 +209,36 @@ proc split_fanout {} {
 }
 
 # REPAIR
-# Margins are small because the parasitics are sign-off's own, and only what the new wires add is estimated.
+# Margins are small because the parasitics are sign-off's own, and only what the new wires add is estimated. In
+# route_5 a margin of 0.03 ns left +0.035 ns after repair and -0.351 ns once the new buffers' nets were routed; the
+# next round then repaired that on extracted wires.
 set original [snapshot]
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 upsize_capacitance_drivers
-repair_timing -setup -setup_margin 0.03 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 split_fanout
 report_misses repaired
 
+# A round with nothing to change keeps its input's wires; otherwise the fill comes out, only the changed cells are
+# legalized, and decap and fill go back before the touched nets are routed again.
 lassign [changes $original] added resized moved removed
-set movable {}
-foreach name [concat $added $resized] {
-  dict set movable $name 1
+set changed [expr {[llength $added] + [llength $resized] + [llength $removed]}]
+puts "CLOSURE cells_changed_by_repair $changed"
+if {$changed} {
+  set movable {}
+  foreach name [concat $added $resized] {
+    dict set movable $name 1
+  }
+  remove_fillers
+  legalize $movable
+  set decaps [place_decaps]
+  lassign [clear_wires $original] touched cleared
+} else {
+  set decaps 0
+  set touched 0
 }
-legalize $movable
-set decaps [place_decaps]
-lassign [clear_wires $original] touched cleared
 global_route -end_incremental -congestion_report_file $congestion_file -allow_congestion
 
 # DETAILED ROUTING AND ANTENNAS
@@ -229,9 +246,12 @@ global_route -end_incremental -congestion_report_file $congestion_file -allow_co
 # ends on a route whose antenna check is clean, so no diode comes after the last repair.
 set diodes 0
 set rounds 0
+set route_needed $changed
 while 1 {
-  detailed_route {*}$route_args
-  incr rounds
+  if {$route_needed} {
+    detailed_route {*}$route_args
+    incr rounds
+  }
   set antenna_nets [check_antennas]
   if {!$antenna_nets} break
   if {$rounds > 3} {
@@ -259,9 +279,10 @@ while 1 {
   lassign [clear_wires $before_diodes] round_touched round_cleared
   incr touched $round_touched
   global_route -end_incremental -congestion_report_file $congestion_file -allow_congestion
+  set route_needed 1
 }
 check_placement -verbose
-write_db $build_dir/5_closure.odb
+write_db $build_dir/$stage_name.odb
 
 # CHANGES
 lassign [changes $original] added resized moved removed
@@ -282,25 +303,31 @@ puts "CLOSURE cells_resized [llength $resized]"
 puts "CLOSURE cells_moved [llength $moved]"
 puts "CLOSURE cells_removed [llength $removed]"
 puts "CLOSURE antenna_diodes_added $diodes"
+set decaps 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    incr decaps
+  }
+}
 puts "CLOSURE decap_cells $decaps"
 puts "CLOSURE nets_rerouted $touched"
 puts "CLOSURE route_rounds $rounds"
 
 # REPORTS
 set drc_count 0
-if {[file exists $build_dir/5_closure_drc.rpt]} {
-  set stream [open $build_dir/5_closure_drc.rpt]
+if {[file exists $build_dir/${stage_name}_drc.rpt]} {
+  set stream [open $build_dir/${stage_name}_drc.rpt]
   set drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
   close $stream
 }
 puts "REPORT route_drc_count $drc_count"
-check_antennas -report_file $build_dir/5_closure_antenna.rpt
-read_corner_parasitics $build_dir/5_closure.odb 5_closure
+check_antennas -report_file $build_dir/${stage_name}_antenna.rpt
+read_corner_parasitics $build_dir/$stage_name.odb $stage_name
 report_misses after
 
 # ENDPOINT SLACK
 # The worst endpoints of each path group, check and corner, to set beside sign-off's lists.
-set stream [open $build_dir/5_closure_endpoints.tsv w]
+set stream [open $build_dir/${stage_name}_endpoints.tsv w]
 foreach {corner side} {slow max slow min fast max fast min} {
   foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 50 -endpoint_path_count 1] {
     puts $stream [join [list $corner $side [get_full_name [get_property $path endpoint]] [get_property $path slack]] \t]

@@ -1,4 +1,4 @@
-include = "signoff/ttdbf.limits.toml"
+include = ["signoff/ttdbf.limits.toml", "signoff/ttdbf.common.toml"]
 design = "design.json"
 
 [files]
@@ -13,49 +13,3 @@ sdc = ["constraints/ttdbf_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ttdbf_shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after placement; the RTL ties scan_out low"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_dsp_n", "rst_reg_n"]
-modes = ["func"]
-reason = "outside asynchronous resets, released through two-flop synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["page_taken", "u_reg_port.acknowledge", "u_reg_port.bridge_request", "u_reg_port.ctrl_page", "u_reg_port.ctrl_run", "u_reg_port.dsp_active", "u_reg_port.dsp_pending", "u_reg_port.event_seen", "u_reg_port.event_toggle"]
-modes = ["func"]
-reason = "register bridge handshake toggles, the run and page bits and the status events, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_reg_port.dsp_running"]
-modes = ["func"]
-reason = "the clk_reg reset state, released into the clk_dsp half of the bridge through its reset synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["port_table_write_data", "port_table_write", "port_table_address", "u_reg_port.hold_address*", "u_reg_port.hold_page"]
-modes = ["func"]
-reason = "request fields held by the host until reg_ack and taken in clk_dsp only when the synchronized request toggle arrives"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_port.return_reject", "u_reg_port.return_data"]
-modes = ["func"]
-reason = "answer fields held in clk_dsp until the next request and taken in clk_reg only when the synchronized acknowledge toggle arrives"
