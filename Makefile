@@ -5,6 +5,7 @@ UTILIZATION_TARGET ?= 56
 UTILIZATION_TOLERANCE ?= 2
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/ttdbf
+ECO_DIR ?= $(BUILD_DIR)/eco
 TMPDIR ?= /tmp
 export THREADS DIE_SIZE PLACE_DENSITY UTILIZATION_TARGET UTILIZATION_TOLERANCE DESIGN_JSON BUILD_DIR TMPDIR
 
@@ -278,7 +279,6 @@ signoff-base: finish views layout-image
 # I/O ECO REVISION
 # The revision starts from the base's final database and has its own folder, so the base stays as make built it.
 .PHONY: eco check-eco check-eco-fault eco-signoff
-ECO_DIR ?= $(BUILD_DIR)/eco
 ECO_SDC = constraints/ttdbf_eco_func.sdc
 eco: $(ECO_DIR)/6_final.gds
 
