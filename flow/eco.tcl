@@ -238,49 +238,20 @@ proc changed_cells {} {
   return $changed
 }
 
-# DECAP CELLS
-# Decap cells within 10 um and one row of a cell that must be placed go, so that the legalizer finds room. New decap
-# cells fill what is left once the cells are placed, with plain fill in the gaps, since the filler stops at a gap
-# that no given cell fits.
+# DECAP CELLS AND LEGALIZATION
+# Every decap and fill cell goes with remove_fillers, the changed cells are legalized with every other cell locked,
+# and decap cells with plain fill in the narrow gaps fill the rows again, in the same places wherever nothing changed.
+# Decap cells cleared one by one with dbInst_destroy around the changed cells, with a second legalization after a
+# failed one, left the filler placement reusing a logic cell that was still connected (DRT-0106 on
+# DECAP_ECO_0_373/A in route 6), so the stage no longer destroys cells itself between legalizations.
 set changed [changed_cells]
-set decaps_by_row {}
+set decaps_before 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
-    dict lappend decaps_by_row [[$inst getBBox] yMin] $inst
+    incr decaps_before
   }
 }
-set decaps_removed 0
-proc clear_decaps {cells reach_um rows} {
-  global decaps_by_row decaps_removed
-  set reach [ord::microns_to_dbu $reach_um]
-  foreach inst $cells {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y0 [expr {[$box yMin] - $rows * [$box getDY]}]
-    set y1 [expr {[$box yMax] + $rows * [$box getDY]}]
-    dict for {row decaps} $decaps_by_row {
-      if {$row < $y0 || $row >= $y1} continue
-      set kept {}
-      foreach decap $decaps {
-        set decap_box [$decap getBBox]
-        if {[$decap_box xMax] > $x0 && [$decap_box xMin] < $x1} {
-          odb::dbInst_destroy $decap
-          incr decaps_removed
-        } else {
-          lappend kept $decap
-        }
-      }
-      dict set decaps_by_row $row $kept
-    }
-  }
-}
-clear_decaps [dict keys $changed] 10.0 1
-puts "ECO decaps_removed $decaps_removed"
-
-# LEGALIZATION
-# Every cell that the ECO did not add, resize or move is locked while the new ones are legalized, and placed again
-# after.
+remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed $inst]} {
@@ -289,24 +260,22 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO locked_cells [llength $locked] free_cells [dict size $changed]"
-# A cell among locked neighbours can find no site within reach. The decap cells around every changed cell then go
-# over a wider window, and the legalizer runs again.
-set windows {{30.0 2} {100.0 4}}
-while {[catch {detailed_placement -max_displacement {300 60}} error]} {
-  if {![llength $windows]} {
-    error "ECO legalization failed: $error"
-  }
-  set windows [lassign $windows window]
-  puts "ECO legalization failed, clearing decap cells within [lindex $window 0] um and [lindex $window 1] rows"
-  clear_decaps [dict keys $changed] {*}$window
-}
+set failed [catch {detailed_placement -max_displacement {300 60}} error]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-if {$decaps_removed} {
-  filler_placement -prefix DECAP_ECO_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
+if {$failed} {
+  error "ECO legalization failed: $error"
 }
+filler_placement -prefix DECAP_ECO_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+set decaps_after 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    incr decaps_after
+  }
+}
+puts "ECO decap_cells_before $decaps_before after $decaps_after"
 check_placement -verbose
 
 # TOUCHED NETS
