@@ -2,17 +2,17 @@ name,figure,value
 ttdbf,bench_read_lanes,1
 ttdbf,bench_reg_ack_wait_cycles,6
 ttdbf,bench_sample_interval_cycles,512
-ttdbf,cell_area_um2,1.24856e+06
+ttdbf,cell_area_um2,1.24858e+06
 ttdbf,core_area_um2,4.31613e+06
 ttdbf,die_area_um2,4.41e+06
 ttdbf,excepted_endpoints,1210
 ttdbf,exceptions,17
-ttdbf,hold_slack_ns,0.082599
+ttdbf,hold_slack_ns,0.083543
 ttdbf,lane_cycles_per_sample,512
 ttdbf,max_delays_ns,48.695
 ttdbf,period_ns,8.695
-ttdbf,power_mw,72.1849
-ttdbf,setup_slack_ns,-0.350576
+ttdbf,power_mw,72.1861
+ttdbf,setup_slack_ns,0.081886
 ttdbf,synth_cells,115557
 ttdbf,timed_endpoints,35851
 ttdbf,wire_length_um,4.31933e+06
