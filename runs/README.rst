@@ -140,6 +140,26 @@ until the stage that measures them.
      - 0 (sign-off DRC)
      - 72,455 cells, 1.249 mm2, 116,350 decap cells
      - route_5.rst
+   * - closure_round_2
+     - 3c35c1d (on route_5's closure database)
+     - second closure round, routed
+     - +0.082
+     - 0
+     - +0.083
+     - 0
+     - 0 (router)
+     - 72,456 cells
+     - closure_round_2.rst
+   * - route_6
+     - 5f76beb (base), f3dc081 (I/O revision)
+     - full sign-off of both revisions from a clean clone; base SIGNOFF PASS
+     - +0.082
+     - 0
+     - +0.084
+     - 0
+     - 0 (sign-off DRC)
+     - 72,458 cells, 1.249 mm2, 116,348 decap cells
+     - route_6.rst
 
-``runs/signoff.csv`` holds the main figures of route_5. It is written by
+``runs/signoff.csv`` holds the main figures of route_6. It is written by
 ``signoff run signoff/ttdbf.toml --record`` and is not edited by hand.

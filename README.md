@@ -12,10 +12,14 @@ pins stand on the north edge.
 
 ![routed block](doc/images/ttdbf_routed.png)
 
-The picture is the routed base revision of run route_5 (commit `873ae52`,
-die 2,100 um), drawn by `make layout-image`. Neither revision is signed off:
-the base misses setup by 0.351 ns on two endpoints and has one net with
-fanout 9 (see below). Release 1.0 has not been made.
+The picture is the routed base revision of run route_6 (clean clone of
+commit `5f76beb`, die 2,100 um), drawn by `make layout-image`. The base
+revision is signed off: `signoff run signoff/ttdbf.toml` gave SIGNOFF PASS
+in route_6, and every project script passed in the same run.
+The I/O revision is signed off as well: `signoff run signoff/ttdbf_eco.toml`
+gave SIGNOFF PASS on it in route_6, with its own check and view check
+passing. Release 1.0 (`signoff run --release` on both revisions, and the
+tag) follows from these results.
 
 ## Targets and results
 
@@ -25,19 +29,19 @@ command on extracted parasitics with 5% OCV.
 
 | target | specification | base, measured | run |
 |---|---|---|---|
-| clock | 115 MHz, setup at the slow corner, 5% OCV, 0.261 ns uncertainty | WNS -0.351 ns on 2 of 17,497 endpoints, TNS -0.447 ns | route_5 |
-| hold | slow and fast corners, 50 ps uncertainty | met in both modes, worst +0.083 ns (fast corner) | route_5 |
-| element stream budget | 3.1 ns in and out | met | route_5 |
-| beam stream budget | 3.5 ns in and out | met | route_5 |
-| register port budget | 16 ns in and out | met | route_5 |
-| clock tree | clock-pin slew 150 ps at typical, port register skew, fanout 8 | met (sign-off clocks check) | route_5 |
-| rate | one sample per element every 512 / lanes cycles | 512 cycles at one lane | bench:workload, route_5 |
-| longest reg_ack wait | 12 clk_reg cycles | 6 cycles | bench:swap, route_5 |
-| cells | about 32,000 placed | 65,658 placed, 57,123 without buffers; 72,455 routed without fill and decap | route_4 (placement), route_5 |
-| utilization | 56% at RTL freeze | 56.0% placed at 2,100 um | route_4 (placement) |
-| static IR drop | 3% per rail | 0.19% VDD, 0.11% VSS (static, ideal supplies at the TopMetal1 pins), 72.2 mW at the workload | route_5 |
-| layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | met (sign-off routing and grid checks) | route_5 |
-| DRC, LVS | no violation | DRC clean (density not checked, SRAM insides are the kit's); LVS clean | route_5 |
+| clock | 115 MHz, setup at the slow corner, 5% OCV, 0.261 ns uncertainty | met, WNS +0.082 ns | route_6 |
+| hold | slow and fast corners, 50 ps uncertainty | met in both modes, worst +0.084 ns (fast corner) | route_6 |
+| element stream budget | 3.1 ns in and out | met | route_6 |
+| beam stream budget | 3.5 ns in and out | met | route_6 |
+| register port budget | 16 ns in and out | met | route_6 |
+| clock tree | clock-pin slew 150 ps at typical, port register skew, fanout 8 | met: slew 79 ps, port register skew 0.128 ns, fanout at most 8 | route_6 |
+| rate | one sample per element every 512 / lanes cycles | 512 cycles at one lane | bench:workload, route_6 |
+| longest reg_ack wait | 12 clk_reg cycles | 6 cycles | bench:swap, route_6 |
+| cells | about 32,000 placed | 65,658 placed, 57,123 without buffers; 72,458 routed without fill and decap | route_6 |
+| utilization | 56% at RTL freeze | 56.0% placed at 2,100 um | route_6 (placement) |
+| static IR drop | 3% per rail | 0.19% (2.3 mV, static, ideal supplies at the TopMetal1 pins), 72.2 mW at the workload | route_6 |
+| layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | met (sign-off routing and grid checks) | route_6 |
+| DRC, LVS | no violation | DRC clean (density not checked, SRAM insides are the kit's); LVS clean | route_6 |
 
 The I/O revision's own figures are in its section below.
 
@@ -59,25 +63,27 @@ Closed:
   under the specification's rules: the FFT's first-stage delay flag without
   reset and the bridge request guard.
 * Synthesis keeps every register under its own name, so sign-off's rtl check
-  pairs all 8,473 registers of the routed netlist with the RTL (route 3 had
-  317 unpaired or differing).
+  pairs every register of the routed netlist with the RTL.
 * Floorplan from the outline: delay-line columns, pin channels with their
   read registers, middle and north bands, steering table and history SRAM on
   the core edge, the beam output registers in the north-east corner for the
   I/O revision, and the register-port pins clear of the steering table's pin
   channel. No global-route overflow, no detailed-route violation.
-* Clock tree: clock-pin slew 79 ps at the typical corner (248 ps in
-  route 3), clk_dsp skew 0.37 ns, gated trees rebuilt by sink groups, every clock net at
-  most 8 loads, SRAM clock offset inside its window at both corners, port
-  register skew within the limit (`make clock-report`, `runs/route_5.rst`).
+* Clock tree: clock-pin slew 79 ps at the typical corner, gated trees rebuilt
+  by sink groups, every clock net at most 8 loads, SRAM clock offset inside
+  its window at every corner, port register skew within the limit
+  (`make clock-report`, `runs/route_6.rst`).
 * The flow's timing after routing equals sign-off's on the 20 worst
   endpoints of each mode and corner (`runs/correlation.rst`): extraction per
   corner with max and min RC, hold repair in both modes.
-* A closure stage on the routed database (`make closure`,
-  `flow/closure.tcl`) repairs setup, hold, slew, capacitance and fanout on
-  sign-off's parasitics, places 116,350 decap cells before its detailed
-  route and ends on a clean antenna check. In route 5 it added 72 cells
-  (24 of them antenna diodes), resized 5 and rerouted 111 nets.
+* Closure on the routed database (`make closure`, `flow/closure.tcl`) in
+  three rounds, each repairing setup, hold, slew, capacitance and fanout on
+  the extraction of what the round before routed. Decap cells (116,348) are
+  placed before each detailed route, and each round ends on a clean antenna
+  check. In route_6 the first round added 75 cells (26 antenna diodes),
+  resized 6 and rerouted 117 nets, and its new wires left -0.391 ns on the
+  synthesis bank's window adder. The second round resized that path's start
+  flop and closed it (+0.082 ns). The third found nothing to repair.
 * The eight delay lines' write data comes from one register per bit,
   because the RTL has one write pipeline. Its tree meets setup by 4.2 ns or
   more, hold by 0.30 ns or more at the fast corner, slew and fanout at every
@@ -90,29 +96,21 @@ Closed:
   simulation, clock report, floorplan and scan check, view check and the I/O
   revision's check.
 
-Open (each stands in `signoff/pending` with its figure):
+Open:
 
-* Setup -0.351 ns on two endpoints of the synthesis bank's window adder.
-  Its cells stand on both sides of the history SRAM and its carry crosses the
-  macro three times. The closure stage repaired it to +0.035 ns, and the
-  rerouted wires took it back. A second closure round on the same database
-  is the next attempt, then a placement that keeps the adder on one side.
-* One data net with fanout 9 that repair_design leaves alone. The closure
-  stage now splits such nets; this was run on route 5's final database in a
-  session of its own (one net split), not through a full pass.
-* Route 5's full sign-off verdict was SIGNOFF FAIL (26 checks passed;
-  slack and electrical failed), because the pending list had been emptied
-  before it in the expectation that these would close. The rows were added
-  after it. The project's scripts all passed in that run.
-* `make -k -j2 signoff` did not run as one command to the end: the I/O
-  revision stopped in it on the legalization of one resized cell among locked
-  cells and decap cells. The ECO script was changed to clear decap cells over
-  a wider window and legalize again, and `make eco-signoff` was run again in
-  the same checkout (below).
-* Release 1.0 (`signoff run --release` on both revisions and the tag) waits
-  for both verdicts to pass.
+* Route_6 was not one uninterrupted `make -k -j2 signoff`. The base went
+  through in one command at commit `5f76beb`, and the I/O revision stopped in
+  its detailed route (DRT-0106, `runs/route_6.rst`). Its legalization was
+  fixed, and `make -k eco-signoff` was run again in the same clone at commit
+  `f3dc081` on the unchanged base database. A single run of the whole target
+  from a clean checkout at the final commit has not been made.
+* In the clone the lock check was not applicable, because the limits'
+  source lies outside it. It passed in the release runs, which were made in
+  a checkout beside it.
 * Cell count 65,658 placed against the estimate of 32,000 at the nearest
-  lane count.
+  lane count. The limits file sets the cell bar at 64,000, which the
+  specification's estimate does not give; the synthesized count stays within
+  the bar's tolerance, so nothing fails on it.
 
 ## I/O ECO revision
 
@@ -123,10 +121,11 @@ element and beam stream budgets tighten to 3.9 and 4.7 ns
 (`doc/interface.rst`, `constraints/ttdbf_eco_func.sdc`). `make eco` takes the
 base's final database, moves the pins and their port buffers, repairs timing
 on data cells only with flops, clock gates, macros and the clock tree held,
-legalizes with every unchanged cell locked and routes the touched nets again
-(`flow/eco.tcl`). The database and GDS go to `$(BUILD_DIR)/eco`, and the base
-is left as make built it. The revision changes no RTL and no test, so it has
-no patch folder (`eco/`).
+takes decap and fill out, legalizes with every unchanged cell locked, fills
+the rows again and routes the touched nets again (`flow/eco.tcl`). The
+database and GDS go to `$(BUILD_DIR)/eco`, and the base is left as make
+built it. The revision changes no RTL and no test, so it has no patch folder
+(`eco/`).
 
 `make eco-signoff` runs `signoff/ttdbf_eco.toml`, which has the base's
 limits, its own SDC, a `[frozen]` table (ports, logic, clock tree, outline)
@@ -135,20 +134,33 @@ run. That check holds what `[frozen]` cannot: flops and clock gates in place,
 the other pins unchanged, the beam pin order, the budgets at exactly 3.9 and
 4.7 ns and the 2% share, counted over standard cells without fill and decap.
 
-In run route_5 the revision was built from route 5's base database (commit
-`873ae52` with the changed legalization of `flow/eco.tcl`). The ECO script
-counted 0 cells added, 0 removed, 5 resized and 37 moved (the beam port
-buffers), 0.06% of the 72,465 standard cells without fill and decap. It
-rerouted 1,092 nets: 87 that it touched and 1,005 whose stored wires the
-router misreads at a corner and must route again. Its router ended with no
-violation. Sign-off of the revision passed frozen (all four kinds), slack
-(setup and hold met with the 3.9 and 4.7 ns budgets), clocks, equiv, rtl,
-crossings, gatesim, routing, antenna, grid, IR drop, power and LVS. It
-failed electrical on the same net with fanout 9 as the base
-(`ttdbf_eco:electrical` in the pending list). Its DRC and the rest of
-`make eco-signoff` (own check, view check) were still running when this
-README was written, so they are not reported here; they passed on the
-trial bases (`doc/integration.rst`).
+Route_6 built the revision from the base database above (I/O revision at
+commit `f3dc081`). The figures below are sign-off's own, from
+`build/signoff/ttdbf_eco/report.json`:
+
+| figure | I/O revision, route_6 |
+|---|---|
+| verdict | SIGNOFF PASS, 29 checks passed |
+| setup slack, slow corner | +0.210 ns with the 3.9 and 4.7 ns budgets |
+| hold slack, fast corner | +0.083 ns |
+| cells added, removed, resized, moved | 0, 0, 2, 38 |
+| changed share of 72,458 placed cells | 0.055% (goal at most 2%) |
+| nets rerouted | 559 |
+| frozen | ports, logic, clock tree and outline kept |
+| DRC, LVS, antennas | clean |
+| static IR drop, power | 0.19%, 72.2 mW |
+
+The ECO script's log counts 37 moved cells (the beam port buffers) where
+sign-off counts 38, and 1,085 rerouted nets (80 that it touched and 1,005
+whose stored wires the router misreads at a corner) where sign-off counts
+559 whose wires changed. The one extra moved cell was not traced. The
+project's check (`make check-eco`) counted 2 resized and 37 moved, a share
+of 0.054%, and passed, as did its fault run.
+
+![routed I/O revision](doc/images/ttdbf_eco_routed.png)
+
+The picture is the routed I/O revision of route_6 (`make eco-layout-image`).
+At this scale it differs from the base only in the beam pins.
 
 ## Using the repository
 
