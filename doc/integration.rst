@@ -9,9 +9,13 @@ pins from the east edge to the north edge and tightens the budgets of both
 streams (interface specification, I/O revision). These notes give what the
 chip needs to place, power, route, time and test the block.
 
-The block is not signed off yet (README). Every figure below names the run
-that gave it. Those marked as estimates rest on a model or on a scaled
-extraction rather than on a measurement of the block.
+Both revisions are signed off. In route_6 the base (commit ``5f76beb``)
+gave SIGNOFF PASS with 28 checks passed, and the I/O revision (commit
+``f3dc081``, ``signoff/ttdbf_eco.toml``) gave SIGNOFF PASS with 29. The
+project's own scripts passed on the base, and the ECO check with its fault
+run and the view check passed on the I/O revision. Figures marked as
+estimates rest on a model or on a scaled extraction rather than on a
+measurement of the block.
 
 Hand-off views
 --------------
@@ -64,22 +68,47 @@ ttdbf.sdc         functional constraints with the revision's port budgets
 Runs behind the views and figures
 ---------------------------------
 
-The tables below come from the runs named here. In route_5 (commit
-``873ae52``) ``make view-check`` and its fault run passed on the base's
-views, and its sign-off figures are 0.19% VDD and 0.11% VSS of static drop
-and 72.2 mW, but the tables were not printed again from that run.
+Every table and figure below comes from route_6, a full run of both
+revisions in a clean clone (``make -k -j2 signoff``). The base revision was
+built and signed off at commit ``5f76beb``. In that run the I/O ECO stopped
+in detailed routing (DRT-0106), which came from the ECO script's
+legalization. Commit ``f3dc081`` fixed the script, and the revision was then
+rebuilt in the same clone with ``make -k eco-signoff`` on the same base
+database.
 
-====================================  =============================================================
-figure                                run
-====================================  =============================================================
-views and model comparison, base      full run of commit ``00d88cc`` from a clean checkout
-                                      (run 00d88cc below)
-views and model comparison, I/O       eco-dev, a trial of the ECO script before it was committed,
-revision                              on run 00d88cc's database (24 cells added, 16 resized,
-                                      37 moved)
-static IR drop, sign-off figures      route_2 at commit ``e2fb23c``
-scan chain lengths                    run 00d88cc (the flow's scan log)
-====================================  =============================================================
+======================================  ==============================================
+figure                                  source in route_6
+======================================  ==============================================
+base: sign-off, IR drop, power          sign-off of ``signoff/ttdbf.toml``, ``5f76beb``
+base: pins, budgets, model comparison   ``make view-check`` on the base's views
+clock tree paths                        the base's timing models
+SRAM clock offsets                      ``make clock-report`` on the base
+fill and diode counts                   each revision's final DEF
+scan chains                             the flow's scan log and ``make scan-shift``
+I/O revision: sign-off, ECO counts,     sign-off of ``signoff/ttdbf_eco.toml``,
+IR drop, power                          ``f3dc081``
+I/O revision: pins, budgets, model      ``make eco-view-check`` on the revision's
+comparison                              views
+======================================  ==============================================
+
+The I/O ECO changed the base's routed database as follows (sign-off figures
+of the revision):
+
+==================  =====
+change              count
+==================  =====
+cells added         0
+cells removed       0
+cells resized       2
+cells moved         38
+nets rerouted       559
+==================  =====
+
+The moved cells are the 37 port buffers of the beam stream and one logic
+gate, which was also resized. That is 40 of the base's 72,458 placed cells
+(0.055%), against the 2% that the specification allows. ``make check-eco``
+counts a cell that is both resized and moved once, so it reports 39 changed
+cells (0.054%).
 
 Outline and pins
 ----------------
@@ -90,7 +119,7 @@ core is 10 um inside it on every side. Signal pins are 0.3 um wide and reach
 along its edge. Positions are pin centres along the edge, printed by
 ``make view-check`` from the LEF.
 
-Base revision (run 00d88cc):
+Base revision (route_6):
 
 =================  ====  =====  =======  ====  =====================
 group              dir   edge   layer    pins  along edge (um)
@@ -103,12 +132,12 @@ m_beam_tdata       out   east   Metal3   32    1,869.42 to 2,037.00
 m_beam_tid         out   east   Metal3   3     2,042.04 to 2,052.96
 m_beam_tvalid      out   east   Metal3   1     2,058.42
 m_beam_tready      in    east   Metal3   1     2,063.88
-reg_req            in    south  Metal2   1     433.92
-reg_ack            out   south  Metal2   1     437.76
-reg_write          in    south  Metal2   1     441.60
-reg_addr           in    south  Metal2   9     445.44 to 477.12
-reg_wdata          in    south  Metal2   32    480.96 to 603.36
-reg_rdata          out   south  Metal2   32    607.20 to 729.60
+reg_req            in    south  Metal2   1     155.52
+reg_ack            out   south  Metal2   1     162.72
+reg_write          in    south  Metal2   1     169.92
+reg_addr           in    south  Metal2   9     177.12 to 235.20
+reg_wdata          in    south  Metal2   32    242.40 to 466.56
+reg_rdata          out   south  Metal2   32    473.76 to 697.92
 clk_reg            in    south  Metal2   1     1,373.28
 rst_reg_n          in    south  Metal2   1     1,383.36
 clk_dsp            in    south  Metal2   1     1,393.44
@@ -120,8 +149,9 @@ scan_out           out   south  Metal2   8     1,498.08 to 1,545.12
 =================  ====  =====  =======  ====  =====================
 
 In the I/O revision the 37 ``m_beam_*`` pins stand on the north edge on
-Metal2, at its east end, each at the same distance from the north-east corner
-as in the base, and every other pin is where the base has it (eco-dev):
+Metal2, at its east end, each within one Metal2 track of its distance from
+the north-east corner in the base, and every other pin is where the base has
+it (route_6):
 
 =================  ====  =====  =======  ====  =====================
 group              dir   edge   layer    pins  along edge (um)
@@ -132,7 +162,9 @@ m_beam_tvalid      out   north  Metal2   1     2,058.24
 m_beam_tready      in    north  Metal2   1     2,064.00
 =================  ====  =====  =======  ====  =====================
 
-The interface specification (I/O revision) lists each beam pin.
+The interface specification (I/O revision) lists each beam pin in both
+revisions, from the table that ``make pin-table`` wrote from the two final
+databases of route_6.
 
 Supply pins and grid
 --------------------
@@ -181,18 +213,21 @@ Every crossing between the two clocks is inside the block, through
 two-flop synchronizers or a request/acknowledge handshake, so the chip needs
 no phase relation between them. The chip's clock tree must allow for the
 block's own insertion delay, which the models give as clock tree paths from
-the clock pin to the block's registers and SRAMs (run 00d88cc, ns, rising
+the clock pin to the block's registers and SRAMs (base, route_6, ns, rising
 edge):
 
 =========  ==============  ==============  ==============
 clock      slow            typical         fast
 =========  ==============  ==============  ==============
-clk_dsp    1.475 to 2.067  0.955 to 1.369  0.670 to 0.989
-clk_reg    0.548 to 0.596  0.362 to 0.395  0.254 to 0.281
+clk_dsp    1.502 to 2.105  0.967 to 1.375  0.676 to 0.979
+clk_reg    0.537 to 0.709  0.347 to 0.458  0.241 to 0.318
 =========  ==============  ==============  ==============
 
 The range covers every register and SRAM clock pin. The SRAMs are clocked
-about 0.3 ns ahead of the registers at the slow corner by design.
+ahead of the registers by design, by 0.21 to 0.36 ns at the slow corner and
+0.10 to 0.19 ns at the fast corner (clock report, route_6). The I/O
+revision's models give the same ranges within 2 ps, since it keeps the
+base's clock tree.
 
 Resets
 ------
@@ -221,8 +256,8 @@ Port budgets
 
 A budget is the largest delay outside the block, for inputs and outputs
 alike, counted from the mean clock arrival at the block's registers. The least
-is 0 ns. The hand-off SDC holds these values, and ``make view-check`` prints
-them back from it.
+is 0 ns. The hand-off SDC holds these values, and ``make view-check`` and
+``make eco-view-check`` printed them back from it in route_6.
 
 ==============================  =========  =============
 interface                       base (ns)  I/O revision
@@ -254,63 +289,66 @@ block's clock pin, and a positive hold value that long after it.
 * OCV: the routed database with the SDC's 5% derates and driving cells, as
   sign-off times the block.
 
-Base revision, run 00d88cc, ns:
+Base revision, route_6, ns:
 
 ===============  ======  =======  =======  =======  =======  =======  =======  =======
 port             arc     slow     slow     slow     typical  typical  fast     fast
                          model    routed   OCV      model    routed   model    routed
 ===============  ======  =======  =======  =======  =======  =======  =======  =======
-s_elem_tdata     setup   0.114    0.114    0.109    -0.078   -0.078   -0.180   -0.180
-s_elem_tdata     hold    0.959    0.959    1.306    0.697    0.697    0.546    0.546
-s_elem_tvalid    setup   1.065    1.065    1.104    0.536    0.536    0.208    0.208
-s_elem_tready    output  3.179    3.186    3.577    1.999    2.002    1.340    1.342
-m_beam_tready    setup   0.646    0.646    0.660    0.285    0.285    0.082    0.082
-m_beam_tready    hold    1.003    1.003    1.342    0.705    0.705    0.538    0.538
-m_beam_tdata     output  2.648    2.654    3.018    1.696    1.699    1.166    1.168
-m_beam_tvalid    output  2.766    2.773    3.143    1.763    1.767    1.205    1.208
-reg_wdata        setup   0.516    0.516    0.399    0.295    0.295    0.174    0.174
-reg_rdata        output  1.222    1.228    1.512    0.777    0.781    0.524    0.526
-reg_ack          output  1.296    1.305    1.593    0.820    0.825    0.551    0.554
+s_elem_tdata     setup   -0.015   -0.015   0.041    -0.168   -0.168   -0.245   -0.245
+s_elem_tdata     hold    0.923    0.923    1.197    0.662    0.662    0.523    0.523
+s_elem_tvalid    setup   0.780    0.780    0.857    0.371    0.371    0.107    0.107
+s_elem_tready    output  3.841    3.848    4.201    2.378    2.382    1.557    1.560
+m_beam_tready    setup   0.764    0.764    0.846    0.349    0.349    0.120    0.120
+m_beam_tready    hold    0.678    0.678    0.961    0.505    0.505    0.428    0.428
+m_beam_tdata     output  2.835    2.841    3.144    1.800    1.803    1.226    1.228
+m_beam_tvalid    output  2.809    2.817    3.118    1.785    1.790    1.221    1.224
+reg_wdata        setup   0.661    0.661    0.583    0.375    0.375    0.223    0.223
+reg_rdata        output  1.672    1.679    1.946    1.055    1.059    0.714    0.716
+reg_ack          output  1.472    1.478    1.735    0.914    0.917    0.601    0.603
 ===============  ======  =======  =======  =======  =======  =======  =======  =======
 
 * Setup and hold agree exactly. ``m_beam_tready`` covers the load enables of
   the 36 output registers and the skid-buffer select.
-* Clock-to-output reads up to 20 ps early in the model (``reg_rdata`` at the
+* Clock-to-output reads up to 13 ps early in the model (``reg_rdata`` at the
   slow corner), because the writer builds each output table from the port
   buffer's own load table and leaves out the wire between buffer and pin. The
   check allows 30 ps.
-* The OCV column shows what the models leave to the chip, up to 0.39 ns on
-  clock-to-output at the slow corner. About 0.16 ns of it is the 5% derate,
-  and the rest is the SDC's driving cell on the clock pin (``clk_dsp``
-  presents 0.105 pF), which the chip replaces with its own driver.
+* The OCV column shows what the models leave to the chip, up to 0.35 ns on
+  clock-to-output at the slow corner (``s_elem_tready``). It comes from the
+  5% derate and from the SDC's driving cell on the clock pin, which the chip
+  replaces with its own driver.
 * The writer keeps one clock-to-output value per edge, the latest. The chip
   should judge hold on the block's outputs with the fast model.
 * The models rest on the kit's SRAM views, and the slow and fast columns on
   the scaled extraction above, so those two columns are estimates.
 
-I/O revision, run eco-dev, ns:
+I/O revision, route_6, ns:
 
 ===============  ======  =======  =======  =======  =======  =======  =======  =======
 port             arc     slow     slow     slow     typical  typical  fast     fast
                          model    routed   OCV      model    routed   model    routed
 ===============  ======  =======  =======  =======  =======  =======  =======  =======
-s_elem_tdata     setup   0.165    0.165    0.163    -0.048   -0.048   -0.162   -0.162
-s_elem_tdata     hold    0.957    0.957    1.304    0.696    0.696    0.545    0.545
-s_elem_tvalid    setup   1.068    1.068    1.106    0.537    0.537    0.208    0.208
-s_elem_tready    output  3.182    3.189    3.580    2.000    2.004    1.341    1.343
-m_beam_tready    setup   0.614    0.614    0.627    0.270    0.270    0.073    0.073
-m_beam_tready    hold    0.978    0.978    1.317    0.691    0.691    0.531    0.531
-m_beam_tdata     output  2.797    2.804    3.175    1.783    1.787    1.218    1.221
-m_beam_tvalid    output  3.003    3.010    3.392    1.894    1.898    1.278    1.280
-reg_wdata        setup   0.516    0.516    0.399    0.295    0.295    0.174    0.174
-reg_rdata        output  1.222    1.228    1.512    0.777    0.781    0.524    0.526
-reg_ack          output  1.296    1.305    1.592    0.820    0.825    0.551    0.554
+s_elem_tdata     setup   -0.015   -0.015   0.041    -0.168   -0.168   -0.245   -0.245
+s_elem_tdata     hold    0.923    0.923    1.197    0.662    0.662    0.523    0.523
+s_elem_tvalid    setup   0.780    0.780    0.857    0.371    0.371    0.107    0.107
+s_elem_tready    output  3.841    3.848    4.201    2.378    2.382    1.557    1.560
+m_beam_tready    setup   0.752    0.752    0.835    0.344    0.344    0.118    0.118
+m_beam_tready    hold    0.709    0.709    0.990    0.544    0.544    0.452    0.452
+m_beam_tdata     output  2.906    2.913    3.220    1.842    1.846    1.251    1.253
+m_beam_tvalid    output  2.783    2.792    3.093    1.771    1.777    1.214    1.217
+reg_wdata        setup   0.661    0.661    0.583    0.375    0.375    0.223    0.223
+reg_rdata        output  1.672    1.679    1.946    1.055    1.059    0.714    0.716
+reg_ack          output  1.472    1.478    1.735    0.914    0.917    0.601    0.603
 ===============  ======  =======  =======  =======  =======  =======  =======  =======
 
-The revision keeps every flop and the clock tree, so its arcs differ from the
-base only where the ECO changed cells or wires. The beam outputs are up to
-0.24 ns later at the slow corner, because their pins moved, and the beam
-budget leaves 1.2 ns less inside the block.
+The revision keeps every flop and the clock tree, so its arcs equal the
+base's except on the beam stream, whose port buffers the ECO moved.
+``m_beam_tdata`` is 0.07 ns later at the slow corner and ``m_beam_tvalid``
+0.03 ns earlier. The beam budget leaves 1.2 ns less inside the block, and
+sign-off's setup slack of the revision is +0.210 ns at the slow corner
+(+0.082 ns in the base). The model reads up to 19 ps early here
+(``m_beam_tdata`` at the slow corner), within the check's 30 ps.
 
 Static IR drop
 --------------
@@ -318,30 +356,34 @@ Static IR drop
 The specification allows 3% of each rail from the pads to the cells, divided
 between the chip and the block, because their drops add.
 
-=====  ====================  ===========================
-rail   block (route_2)       left to the chip, at the
-                             block's TopMetal1 pins
-=====  ====================  ===========================
-VDD    0.14%                 2.86%
-VSS    0.17%                 2.83%
-=====  ====================  ===========================
+Sign-off gave the same static drop for both revisions in route_6:
+
+=====  ===============  ===============  ===========================
+rail   base             I/O revision     left to the chip, at the
+                                         block's TopMetal1 pins
+=====  ===============  ===============  ===========================
+VDD    0.19% (2.28 mV)  0.19% (2.28 mV)  2.81%
+VSS    0.11% (1.37 mV)  0.11% (1.37 mV)  2.89%
+=====  ===============  ===============  ===========================
 
 The block's figure is static, at sign-off's power of the workload, with every
 TopMetal1 pin shape held at the supply, so it is an estimate of the drop
 under the chip's real grid. A chip grid that feeds fewer points
 per strap raises the block's share, so the chip's own analysis should include
-the block's grid. Sign-off puts the block's power at 67.3 mW at the typical
-corner for the workload (run 00d88cc's database).
+the block's grid. Sign-off puts the block's power at 72.2 mW at the typical
+corner for the workload, in both revisions (route_6).
 
 Fill and density
 ----------------
 
-* The block carries standard fill cells only (``sg13g2_fill_1`` to
-  ``sg13g2_fill_8``, 146,854 in run 00d88cc) and 300 antenna diodes. It has no metal
-  fill and no Activ or GatPoly fill.
+* The block's fill is standard cells only. The base carries 116,348 decap
+  cells (``sg13g2_decap_4`` and ``sg13g2_decap_8``) and 38,195 fill cells
+  (``sg13g2_fill_1`` and ``sg13g2_fill_2``), beside 272 antenna diodes
+  (route_6). The I/O revision has 116,344 decap cells, 38,221 fill cells and
+  the same diodes. The block has no metal fill and no Activ or GatPoly fill.
 * The chip's fill must bring Activ, GatPoly, Metal1 to Metal5 and TopMetal1
   to the kit's density rules over the block's area.
-* The block's DRC passed without the density rules (route_2: density not
+* The block's DRC passed without the density rules (route_6: density not
   checked). The SRAMs are the kit's layouts and were not checked inside.
 
 SRAM test pins
@@ -374,12 +416,15 @@ bypasses the reset synchronizers. In functional operation the chip must hold
 =======  =========  ======
 chain    clock      flops
 =======  =========  ======
-0 to 5   clk_dsp    1,182 each
-6        clk_dsp    1,178
+0 to 5   clk_dsp    1,183 each
+6        clk_dsp    1,179
 7        clk_reg    164
 =======  =========  ======
 
-The lengths are from the flow's scan log of run 00d88cc (8,434 scan flops).
-The shift simulation through every chain is ``make scan-shift``. In route_2,
-shift-mode hold missed by 0.066 ns at the fast corner from ``scan_in[1]``,
-which stands open in the pending list.
+The lengths are from the flow's scan log of route_6 (8,441 scan flops).
+``make scan-shift`` simulates a shift through every chain of the routed
+netlist, and it passed on the base in route_6. It was not run on the I/O
+revision, which keeps every flop and clock gate in place (``make
+check-eco``) with no change of logic (sign-off's frozen check), so its
+chains are the base's. Sign-off's hold slack in shift mode at the fast
+corner is +0.084 ns in the base and +0.083 ns in the I/O revision.

@@ -102,7 +102,8 @@ Sign-off of ``signoff/ttdbf_eco.toml``: ``SIGNOFF PASS ttdbf_eco: 29 passed;
 not applicable: lock, rebuilt, levels, faults, record``. Setup +0.210 ns with
 the 3.9 and 4.7 ns budgets, hold +0.083 ns, frozen kept all four kinds, and
 DRC, LVS and antennas are clean. Sign-off counts 0 cells added, 0 removed, 2
-resized and 38 moved (0.055% of 72,458), and 559 nets rerouted. The
+resized and 38 moved (0.055% of 72,458), and 559 nets rerouted. The 38th
+moved cell is ``_115448_``, which was also resized and is counted in both. The
 project's check of the revision and its fault run passed, as did the view
 check of its views. ``runs/signoff.csv`` holds both revisions' figures from
 this run.

@@ -116,7 +116,8 @@ Open:
 
 The second revision serves the top floorplan that moves the beam packetizer
 north. Its 37 beam pins stand at the east end of the north edge on Metal2,
-each at the same distance from the north-east corner as in the base, and the
+each within one Metal2 track (0.24 um at most) of its distance from the
+north-east corner in the base, and the
 element and beam stream budgets tighten to 3.9 and 4.7 ns
 (`doc/interface.rst`, `constraints/ttdbf_eco_func.sdc`). `make eco` takes the
 base's final database, moves the pins and their port buffers, repairs timing
@@ -153,9 +154,11 @@ commit `f3dc081`). The figures below are sign-off's own, from
 The ECO script's log counts 37 moved cells (the beam port buffers) where
 sign-off counts 38, and 1,085 rerouted nets (80 that it touched and 1,005
 whose stored wires the router misreads at a corner) where sign-off counts
-559 whose wires changed. The one extra moved cell was not traced. The
-project's check (`make check-eco`) counted 2 resized and 37 moved, a share
-of 0.054%, and passed, as did its fault run.
+559 whose wires changed. The extra moved cell is the logic gate
+`_115448_`, which was also resized and which sign-off counts in both
+columns (found by comparing the two final DEFs). The project's check
+(`make check-eco`) counts such a cell once, gave 2 resized and 37 moved, a
+share of 0.054%, and passed, as did its fault run.
 
 ![routed I/O revision](doc/images/ttdbf_eco_routed.png)
 
