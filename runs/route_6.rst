@@ -111,3 +111,11 @@ this run.
 Not run in route_6: one uninterrupted ``make -k -j2 signoff`` of both
 revisions at the final commit. The base went through in one command, and the
 I/O revision was run again with ``make -k eco-signoff`` after its fix.
+
+Release
+-------
+
+``signoff run --release`` on both configurations at commit ``3b1eb3c``, in a
+checkout beside the limits' source and on route_6's databases, gave
+``SIGNOFF PASS ttdbf: 30 passed`` and ``SIGNOFF PASS ttdbf_eco: 31 passed``,
+with lock and record passing on both.

@@ -18,8 +18,7 @@ revision is signed off: `signoff run signoff/ttdbf.toml` gave SIGNOFF PASS
 in route_6, and every project script passed in the same run.
 The I/O revision is signed off as well: `signoff run signoff/ttdbf_eco.toml`
 gave SIGNOFF PASS on it in route_6, with its own check and view check
-passing. Release 1.0 (`signoff run --release` on both revisions, and the
-tag) follows from these results.
+passing. Release 1.0 is tagged `v1.0` (see Release 1.0 below).
 
 ## Targets and results
 
@@ -44,6 +43,21 @@ command on extracted parasitics with 5% OCV.
 | DRC, LVS | no violation | DRC clean (density not checked, SRAM insides are the kit's); LVS clean | route_6 |
 
 The I/O revision's own figures are in its section below.
+
+## Release 1.0
+
+`signoff run --release` was run on both revisions at commit `3b1eb3c`, in a
+checkout beside the limits' source, on the databases of route_6:
+
+| configuration | verdict |
+|---|---|
+| `signoff/ttdbf.toml` | SIGNOFF PASS ttdbf: 30 passed (lock and record included); not applicable: frozen, rebuilt, levels, faults |
+| `signoff/ttdbf_eco.toml` | SIGNOFF PASS ttdbf_eco: 31 passed (lock and record included); not applicable: rebuilt, levels, faults |
+
+The tag `v1.0` is on the commit that adds this section. It differs from
+`3b1eb3c` only in the README, the integration notes (`doc/integration.rst`)
+and the run record `runs/route_6.rst`, none of which the build or sign-off
+reads.
 
 ## What is closed and open
 
