@@ -13,7 +13,11 @@ Both revisions are signed off. In route_6 the base (commit ``5f76beb``)
 gave SIGNOFF PASS with 28 checks passed, and the I/O revision (commit
 ``f3dc081``, ``signoff/ttdbf_eco.toml``) gave SIGNOFF PASS with 29. The
 project's own scripts passed on the base, and the ECO check with its fault
-run and the view check passed on the I/O revision. Figures marked as
+run and the view check passed on the I/O revision. Route_7, one
+uninterrupted ``make -k -j2 signoff`` from a clean checkout of release 1.0
+(tag ``v1.0``, commit ``14bb122``), gave SIGNOFF PASS on both revisions with
+every project script passing, and rebuilt both final databases byte for byte
+equal to route_6's. Figures marked as
 estimates rest on a model or on a scaled extraction rather than on a
 measurement of the block.
 
@@ -75,6 +79,13 @@ in detailed routing (DRT-0106), which came from the ECO script's
 legalization. Commit ``f3dc081`` fixed the script, and the revision was then
 rebuilt in the same clone with ``make -k eco-signoff`` on the same base
 database.
+
+Route_7 built release 1.0 in one command from a clean checkout and repeated
+route_6: the final databases, netlists, LEF abstracts, SDCs and Liberty
+models of both revisions are byte-identical to route_6's, the SPEF files
+differ only in their date line, and KLayout's layout comparison finds the GDS
+files equal. The views handed over are therefore the same whichever of the
+two runs made them.
 
 ======================================  ==============================================
 figure                                  source in route_6

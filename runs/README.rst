@@ -160,6 +160,17 @@ until the stage that measures them.
      - 0 (sign-off DRC)
      - 72,458 cells, 1.249 mm2, 116,348 decap cells
      - route_6.rst
+   * - route_7
+     - 14bb122 (v1.0)
+     - one uninterrupted full sign-off of both revisions from a clean clone; SIGNOFF PASS on both
+     - +0.082
+     - 0
+     - +0.084
+     - 0
+     - 0 (sign-off DRC)
+     - equal to route_6 (databases byte-identical)
+     - route_7.rst
 
-``runs/signoff.csv`` holds the main figures of route_6. It is written by
-``signoff run signoff/ttdbf.toml --record`` and is not edited by hand.
+``runs/signoff.csv`` holds the main figures of route_6, for both revisions.
+Route_7 wrote it again and it came out byte-identical. It is written by
+``signoff run --record`` on each configuration and is not edited by hand.

@@ -18,7 +18,11 @@ revision is signed off: `signoff run signoff/ttdbf.toml` gave SIGNOFF PASS
 in route_6, and every project script passed in the same run.
 The I/O revision is signed off as well: `signoff run signoff/ttdbf_eco.toml`
 gave SIGNOFF PASS on it in route_6, with its own check and view check
-passing. Release 1.0 is tagged `v1.0` (see Release 1.0 below).
+passing. Release 1.0 is tagged `v1.0` (see Release 1.0 below). Route_7, one
+uninterrupted `make -k -j2 signoff` from a clean checkout of `v1.0`, gave
+SIGNOFF PASS on both revisions with every project script passing, and
+rebuilt route_6's databases byte for byte (`runs/route_7.rst`), so the
+figures below hold for the release as built.
 
 ## Targets and results
 
@@ -54,10 +58,25 @@ checkout beside the limits' source, on the databases of route_6:
 | `signoff/ttdbf.toml` | SIGNOFF PASS ttdbf: 30 passed (lock and record included); not applicable: frozen, rebuilt, levels, faults |
 | `signoff/ttdbf_eco.toml` | SIGNOFF PASS ttdbf_eco: 31 passed (lock and record included); not applicable: rebuilt, levels, faults |
 
-The tag `v1.0` is on the commit that adds this section. It differs from
-`3b1eb3c` only in the README, the integration notes (`doc/integration.rst`)
-and the run record `runs/route_6.rst`, none of which the build or sign-off
-reads.
+The tag `v1.0` is on commit `14bb122`. It differs from `3b1eb3c` only in
+the README, the integration notes (`doc/integration.rst`) and the run record
+`runs/route_6.rst`, none of which the build or sign-off reads.
+
+Route_7 then built release 1.0 in one command: `make -k -j2 signoff
+THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of `v1.0` beside the
+limits' source, 2 h 57 min, exit status 0.
+
+| configuration | verdict in route_7 |
+|---|---|
+| `signoff/ttdbf.toml` | SIGNOFF PASS ttdbf: 29 passed (lock included); not applicable: frozen, rebuilt, levels, faults, record |
+| `signoff/ttdbf_eco.toml` | SIGNOFF PASS ttdbf_eco: 30 passed (lock included); not applicable: rebuilt, levels, faults, record |
+
+Record is not applicable in a `--record` run, which writes the figures; the
+file it wrote is byte-identical to the committed `runs/signoff.csv`. Every
+project script and fault run passed in the same command. Both final
+databases, the netlists, LEF abstracts, SDCs and Liberty models are
+byte-identical to route_6's; the SPEF files differ only in their date line,
+and KLayout's layout comparison finds the GDS files equal.
 
 ## What is closed and open
 
@@ -112,15 +131,6 @@ Closed:
 
 Open:
 
-* Route_6 was not one uninterrupted `make -k -j2 signoff`. The base went
-  through in one command at commit `5f76beb`, and the I/O revision stopped in
-  its detailed route (DRT-0106, `runs/route_6.rst`). Its legalization was
-  fixed, and `make -k eco-signoff` was run again in the same clone at commit
-  `f3dc081` on the unchanged base database. A single run of the whole target
-  from a clean checkout at the final commit has not been made.
-* In the clone the lock check was not applicable, because the limits'
-  source lies outside it. It passed in the release runs, which were made in
-  a checkout beside it.
 * Cell count 65,658 placed against the estimate of 32,000 at the nearest
   lane count. The limits file sets the cell bar at 64,000, which the
   specification's estimate does not give; the synthesized count stays within
@@ -198,9 +208,11 @@ and their views, and runs for each the whole sign-off command and the
 project's scripts: for the base the clock report, the scan shift simulation
 with its fault run, the four-state simulation, the floorplan check and the
 view check, each with its fault run; for the I/O revision its own check and
-view check. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. The base
-takes about two hours on eight threads, and the I/O revision runs beside its
-sign-off.
+view check. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. With
+`THREADS=8` the whole target took 2 h 57 min in route_7: 1 h 48 min to the
+base's final database (routing and the three closure rounds take most of
+it), then the base's sign-off, with the I/O revision built and signed off
+beside it.
 
 Other targets: `make bench`, `make synth`, `make floorplan`, `make place`,
 `make congestion`, `make cts`, `make route`, `make closure`, `make finish`,
