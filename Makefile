@@ -7,7 +7,11 @@ DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/ttdbf
 ECO_DIR ?= $(BUILD_DIR)/eco
 TMPDIR ?= /tmp
-export THREADS DIE_SIZE PLACE_DENSITY UTILIZATION_TARGET UTILIZATION_TOLERANCE DESIGN_JSON BUILD_DIR TMPDIR
+# A level's own floorplan and placement steps, sourced by the base's scripts; the base has none.
+FLOORPLAN_EXTRA ?=
+PLACE_EXTRA ?=
+export THREADS DIE_SIZE PLACE_DENSITY UTILIZATION_TARGET UTILIZATION_TOLERANCE DESIGN_JSON BUILD_DIR TMPDIR \
+  FLOORPLAN_EXTRA PLACE_EXTRA
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS = yosys
@@ -37,10 +41,12 @@ $(BUILD_DIR)/floorplan.settings $(BUILD_DIR)/place.settings: FORCE
 	  echo "$(if $(findstring floorplan,$@),DIE_SIZE=$(DIE_SIZE),PLACE_DENSITY=$(PLACE_DENSITY))" > $@
 FORCE:
 
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/floorplan.settings flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/floorplan.settings flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl \
+  $(FLOORPLAN_EXTRA) $(FLOW_COMMON)
 	$(OPENROAD) -log $(BUILD_DIR)/2_floorplan.log flow/floorplan.tcl
 
-$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/place.settings flow/place.tcl flow/guides.tcl flow/report.tcl flow/scan.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/place.settings flow/place.tcl flow/guides.tcl flow/report.tcl flow/scan.tcl \
+  $(PLACE_EXTRA) $(FLOW_COMMON)
 	$(OPENROAD) -log $(BUILD_DIR)/3_place.log flow/place.tcl
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/sram_clock.tcl flow/report.tcl $(FLOW_COMMON)
@@ -256,11 +262,12 @@ ci: model-test tables-check
 	$(MAKE) fourstate
 
 # FULL SIGN-OFF
-# Both revisions, each with the sign-off command and the project's own checks. The I/O revision starts once the base's
-# final database exists, so `make -k -j2 signoff` runs the two sign-offs side by side.
+# Every level, each with the sign-off command and the project's own checks: the base, its I/O revision and the two-lane
+# derivative. The I/O revision starts once the base's final database exists and the derivative has a folder of its own,
+# so `make -k -j3 signoff` runs the three side by side.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-base
-signoff: signoff-base eco-signoff
+signoff: signoff-base eco-signoff lanes2-signoff
 
 signoff-base: finish views layout-image
 	status=0; \
@@ -332,4 +339,47 @@ eco-signoff: eco eco-views eco-layout-image
 	$(MAKE) check-eco || status=1; \
 	$(MAKE) check-eco-fault || status=1; \
 	$(MAKE) eco-view-check || status=1; \
+	exit $$status
+
+# TWO-LANE DERIVATIVE
+# ttdbf_lanes2 is the same RTL at READ_LANES = 2, through its own package file in its own design description. It goes
+# through the base's stages and scripts in its own folder, with its own outline and thread count: lanes2-NAME makes the
+# base's target NAME for it. The base's 8 threads and the derivative's 7 fit the machine's 15 cores side by side.
+LANES2_DIR = build/ttdbf_lanes2
+LANES2_DIE_SIZE ?= 2250
+LANES2_THREADS ?= 7
+LANES2_VARS = DESIGN_JSON=designs/ttdbf_lanes2.json BUILD_DIR=$(LANES2_DIR) DIE_SIZE=$(LANES2_DIE_SIZE) \
+  THREADS=$(LANES2_THREADS) SCAN_DIR=$(LANES2_DIR)/scan FOURSTATE_DIR=$(LANES2_DIR)/fourstate \
+  FLOORPLAN_EXTRA=flow/lanes2_floorplan.tcl
+.PHONY: lanes2-signoff lanes2-bench lanes2-early level-signoff
+lanes2-%:
+	$(MAKE) $* $(LANES2_VARS)
+
+lanes2-signoff:
+	$(MAKE) level-signoff LEVEL=ttdbf_lanes2 $(LANES2_VARS)
+
+lanes2-bench:
+	signoff run signoff/ttdbf_lanes2.toml --only lock,design,bench --out build/signoff/lanes2_bench
+
+# The SDC names the scan ports, which the synthesized netlist lacks until placement stitches the chains, so the early
+# run reads the synthesized netlist with those ports added (flow/early_netlist.tcl).
+lanes2-early:
+	$(MAKE) synth $(LANES2_VARS)
+	signoff run signoff/ttdbf_lanes2.toml --early $(LANES2_DIR)/1_synth.v --out build/signoff/lanes2_early
+
+# A level's full sign-off with the base's project checks, on the level's own folder. The derivative has no I/O
+# revision.
+level-signoff: finish views layout-image
+	test -n "$(LEVEL)" && test "$(BUILD_DIR)" != build/ttdbf
+	status=0; \
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL) || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(BUILD_DIR)/6_final.odb || status=1; \
+	$(MAKE) clock-report-fault || status=1; \
+	$(MAKE) scan-shift SCAN_DB=$(BUILD_DIR)/6_final.odb || status=1; \
+	$(MAKE) scan-shift-fault SCAN_DB=$(BUILD_DIR)/6_final.odb || status=1; \
+	$(MAKE) fourstate || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-floorplan-fault || status=1; \
+	$(MAKE) view-check || status=1; \
+	$(MAKE) view-check-fault || status=1; \
 	exit $$status

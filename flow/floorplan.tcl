@@ -278,6 +278,12 @@ foreach {name box pattern} $guides {
   join_cone $group $members
 }
 
+# LEVEL ADDITIONS
+# A level may add guides of its own here (FLOORPLAN_EXTRA names its script). The base has none.
+if {[info exists ::env(FLOORPLAN_EXTRA)] && $::env(FLOORPLAN_EXTRA) ne ""} {
+  source $::env(FLOORPLAN_EXTRA)
+}
+
 # OUTPUT REGISTERS
 # A unit's output registers take the name of the top-level net that they drive, so no pattern finds them. Left out,
 # they land in the channels and their nets cross the macro columns. Each joins the group that feeds most of it, if that

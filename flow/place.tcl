@@ -207,6 +207,12 @@ for {set round 0} {$round < 3} {incr round} {
   repair_design -slew_margin 20 -cap_margin 20
   legalize
 }
+
+# LEVEL ADDITIONS
+# A level may add repair steps of its own on the legal placement here (PLACE_EXTRA names its script). The base has none.
+if {[info exists ::env(PLACE_EXTRA)] && $::env(PLACE_EXTRA) ne ""} {
+  source $::env(PLACE_EXTRA)
+}
 optimize_mirroring
 global_connect
 

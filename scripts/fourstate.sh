@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-root=${1:-.}                # source tree with design.json, RTL and tb/
+root=${1:-.}                # source tree with the design description, RTL and tb/
 out=${2:-build/fourstate}
+design=${DESIGN_JSON:-design.json}   # the level's design description, relative to the tree
 mkdir -p "$out"
 
 fail() {
@@ -27,8 +28,9 @@ models=(
 )
 libraries=("$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v")
 
-mapfile -t rtl < <(jq -r '.files[]' "$root/design.json")
-[ "${#rtl[@]}" -gt 0 ] || fail "no RTL files in $root/design.json"
+[ -f "$root/$design" ] || fail "missing $root/$design"
+mapfile -t rtl < <(jq -r '.files[]' "$root/$design")
+[ "${#rtl[@]}" -gt 0 ] || fail "no RTL files in $root/$design"
 sources=()
 for file in "${rtl[@]}"; do
   sources+=("$root/$file")

@@ -1,0 +1,24 @@
+# The two-lane derivative: the same RTL at READ_LANES = 2 through its own package file (designs/ttdbf_lanes2.json),
+# with the base's macros, scan ports and crossings, in its own build folder.
+include = ["signoff/ttdbf_lanes2.limits.toml", "signoff/ttdbf.common.toml"]
+design = "designs/ttdbf_lanes2.json"
+
+[files]
+synth = "build/ttdbf_lanes2/1_synth.v"
+odb = "build/ttdbf_lanes2/6_final.odb"
+gds = "build/ttdbf_lanes2/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ttdbf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ttdbf_shift.sdc"]
+
+# Review finding D1: whether the two lanes meet on one delay line is decided inside the block, so a lane that moves to
+# its next tap without the grant must make the bench fail.
+[[fault]]
+name = "lane_advances_without_grant"
+patch = "designs/ttdbf_lanes2/faults/lane_advances_without_grant.patch"
+fails = "bench"
