@@ -169,12 +169,13 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) -log $(BUILD_DIR)/check_floorplan.log scripts/check_floorplan.tcl
 
 # The check must fail on a copy with a turned macro, a cell in a keep-out, a lane register in the north band, a read
-# register far from its pin, a pin on the wrong edge, a beam output register out of its corner and a cut chain.
+# register far from its pin, a pin on the wrong edge, a beam output register out of its corner, a cut chain, lane 0
+# raised off the gap's height and a die 20 um wider than the outline.
 check-floorplan-fault: $(BUILD_DIR)/3_place.odb
 	mkdir -p $(BUILD_DIR)/fault
 	$(OPENROAD) -log $(BUILD_DIR)/fault/break.log scripts/break_floorplan.tcl
 	! CHECK_DB=$(BUILD_DIR)/fault/3_place.odb $(OPENROAD) -log $(BUILD_DIR)/fault/check.log scripts/check_floorplan.tcl
-	for check in macro_orientation keep_out bands read_registers pin_sides beam_registers scan_chains; do \
+	for check in macro_orientation keep_out bands read_registers pin_sides beam_registers scan_chains lanes outline; do \
 	  grep -q "^CHECK $$check FAIL" $(BUILD_DIR)/fault/check.log || { echo "$$check was not caught"; exit 1; }; \
 	done
 
@@ -254,12 +255,22 @@ early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/ttdbf.toml --early $(BUILD_DIR)/3_place.odb --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
+# The base's function, placement and checks, and beside them the two-lane derivative's function with the held testbench
+# and its constraints on its synthesized netlist. The flow through placement in CI stays the base's.
+.PHONY: ci-base ci-lanes2
 ci: model-test tables-check
+	$(MAKE) -j2 ci-base ci-lanes2
+
+ci-base:
 	signoff run signoff/ttdbf.toml --only lock,design,bench,mutants --out build/signoff/ci
 	SKIP_CONGESTION=1 $(MAKE) place
 	$(MAKE) early
 	$(MAKE) ci-flow
 	$(MAKE) fourstate
+
+ci-lanes2:
+	signoff run signoff/ttdbf_lanes2.toml --only lock,design,bench,mutants --out build/signoff/ci_lanes2
+	$(MAKE) lanes2-early
 
 # FULL SIGN-OFF
 # Every level, each with the sign-off command and the project's own checks: the base, its I/O revision and the two-lane
@@ -361,14 +372,13 @@ lanes2-signoff:
 lanes2-bench:
 	signoff run signoff/ttdbf_lanes2.toml --only lock,design,bench --out build/signoff/lanes2_bench
 
-# The SDC names the scan ports, which the synthesized netlist lacks until placement stitches the chains, so the early
-# run reads the synthesized netlist with those ports added (flow/early_netlist.tcl).
+# Constraints and exceptions on the synthesized netlist, before scan flops and chains exist (see signoff/pending).
 lanes2-early:
 	$(MAKE) synth $(LANES2_VARS)
 	signoff run signoff/ttdbf_lanes2.toml --early $(LANES2_DIR)/1_synth.v --out build/signoff/lanes2_early
 
-# A level's full sign-off with the base's project checks, on the level's own folder. The derivative has no I/O
-# revision.
+# A multi-lane level's full sign-off with the base's project checks on the level's own folder, and the coverage of the
+# lanes' meeting (review finding D1). The derivative has no I/O revision.
 level-signoff: finish views layout-image
 	test -n "$(LEVEL)" && test "$(BUILD_DIR)" != build/ttdbf
 	status=0; \
@@ -382,4 +392,14 @@ level-signoff: finish views layout-image
 	$(MAKE) check-floorplan-fault || status=1; \
 	$(MAKE) view-check || status=1; \
 	$(MAKE) view-check-fault || status=1; \
+	python3 scripts/lane_coverage.py build/signoff/$(LEVEL)/coverage || status=1; \
+	$(MAKE) lane-coverage-fault || status=1; \
 	exit $$status
+
+# Review finding D1: the arbiter's not-granted branch and a lane's hold branch in the coverage of the held bench. The
+# script must fail on the one-lane base's coverage, where no lane can lose the grant.
+.PHONY: lane-coverage-fault
+lane-coverage-fault:
+	signoff run signoff/ttdbf.toml --only coverage --out build/signoff/lane_coverage_fault
+	! python3 scripts/lane_coverage.py build/signoff/lane_coverage_fault/coverage > build/signoff/lane_coverage_fault/lanes.log
+	grep -q "^LANE_COVERAGE FAIL the arbiter's not-granted branch is not reached" build/signoff/lane_coverage_fault/lanes.log

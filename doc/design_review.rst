@@ -133,3 +133,56 @@ top-level testbench and ``model:NAME`` a unit test of the reference model.
      - The bridge's held registers are never reset and are loaded only when
        an access starts or its read completes.
      - bench:reset_both (reset swept over the cycles of a table transfer)
+
+Two-lane derivative
+-------------------
+
+The plan for the two-lane derivative ``ttdbf_lanes2`` was reviewed in the
+same way. The testbench of release 1.0 is held unchanged for the derivative,
+so D1 is covered by a planted fault and by the coverage of the held bench,
+not by a new test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - D1
+     - At two lanes the lanes meet on one delay line only when a stall shifts
+       them 192 to 320 cycles apart, and how far a stall shifts them is
+       decided inside the block. A correct hold changes no output, so a lanes
+       run that never forces the meeting passes like one that does, and a
+       lane that moved to its next tap after losing the grant (taking the
+       other lane's sample from another beam) could pass every check.
+     - major
+     - The meeting is shown, not assumed: a planted fault in which a lane
+       moves to its next tap and takes the read data in a cycle where it lost
+       the grant must make the bench fail, and the coverage of the held bench
+       at two lanes must reach the arbiter's not-granted branch and a lane's
+       hold branch.
+     - fault ``lane_advances_without_grant`` in
+       ``signoff/ttdbf_lanes2.toml`` (patch
+       ``designs/ttdbf_lanes2/faults/``), which the bench fails on;
+       ``scripts/lane_coverage.py`` on the derivative's coverage run
+       (bench:lanes holds lane 1 in 209 cycles); see
+       ``runs/lanes2_function.rst``
+   * - D2
+     - Letting the lane count reach the RTL by an edit to the release's
+       files, proved only by netlist equivalence, leaves the delivered GDS of
+       both revisions (and the ECO's counts) resting on a database that make
+       may no longer rebuild exactly; equivalence says nothing of placement
+       and routing.
+     - minor
+     - No RTL or constraint file of the release changes: the derivative has
+       its own package file in its own design description. Makefile and
+       script changes (the derivative's targets, the floorplan and placement
+       hooks, which the base leaves unset) stand only because the base and
+       its I/O revision rebuild to release 1.0's netlists, databases, views
+       and GDS.
+     - the rebuild of both revisions after those changes, compared with
+       release 1.0 by MD5 and KLayout's layout comparison
+       (``runs/route_8.rst``)

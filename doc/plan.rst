@@ -460,6 +460,58 @@ We fix the die at 2,100 um (core 2,080 um), which gives 56.2%. The middle
 band between the columns is then 649 um wide. Clock tree, hold and repair cells come on top of
 this figure and are not counted in the outline.
 
+Two-lane derivative
+~~~~~~~~~~~~~~~~~~~
+
+The derivative ``ttdbf_lanes2`` is the same RTL at ``READ_LANES = 2``, the
+lane count that the specification planned. It accepts one sample per element
+every 256 cycles (449 kS/s per element at 115 MHz) and changes no function,
+port, pin side, clock, mode, macro or budget. The lane count reaches the RTL
+through its own package file (``designs/ttdbf_lanes2/ttdbf_pkg.sv``) in its
+own design description (``designs/ttdbf_lanes2.json``), so no file of
+release 1.0 changes, and every stage runs the base's scripts in its own
+folder (``make lanes2-NAME``).
+
+Size. The specification's estimate of about 32,000 placed cells, given at
+two lanes, stands as written. The limits hold the derivative, like the base,
+to a cell bar of 64,000: twice the estimate, a ceiling that allows for what
+synthesis settings alone move in a count, not a second estimate. The
+derivative is larger than either. Its first synthesis gave 75,992 cells
+without buffers (57,137 at one lane), and we plan about 88,000 placed cells
+and 1.43 mm^2 of standard cells after scan, tie sharing and timing repair,
+with clock tree, hold and repair cells on top (``runs/lanes2_placement.rst``).
+
+Outline. As for the base, from the derivative's own first placement after
+scan insertion, tie sharing and timing repair (a trial at a 2,260 um die,
+88,104 cells, 1.4335 mm^2):
+
+* cells and macros: 1.4335 + 1.3558 = 2.7893 mm^2
+* core at 56%: 2.7893 / 0.56 = 4.981 mm^2, a square of 2,232 um
+* die: core plus a 10 um margin on each side, 2,252 um
+
+We fix the die at 2,250 um (core 2,230 um), which gives 56.1%. The columns
+stay 40 um in from the edges, so the middle band is 799 um wide (649 um in
+the base).
+
+Floorplan. The floorplan script computes every position from the outline, as
+for the base. Lane 0 starts its beams in the west column and lane 1 in the
+east, and both read both columns, so both lanes sit in the middle band at the
+height of the back-to-back gap, with the arbiter between them. The
+conflict check and address select end at the delay lines' pins rather than at
+a register, so the derivative's floorplan addition
+(``flow/lanes2_floorplan.tcl``) joins the logic in front of every delay
+line's inputs to the middle band; left to itself the placer put it in the
+south band and along the east edge, and the request path of lane 1 ran
+3.5 mm. The north band takes the FFT (56% busy), the rotator, four
+accumulator banks and the synthesis bank, and the beam output registers stay
+in the north-east corner.
+
+Timing. The request path (a lane's request register, the conflict check, the
+address select, a delay line's address or enable pins) and the read path (a
+read-data register, the lane select, the multiplier input register) are
+one-cycle paths and close without a multicycle. Every read-data register
+loads both lanes' selects.
+
 Power grid
 ----------
 

@@ -52,4 +52,17 @@ $register setLocation [expr {[$die xMax] / 2}] [expr {[$die yMax] / 2}]
 # An element pin on the south edge
 place_pin -pin_name s_elem_tvalid -layer Metal2 -location {300 0} -pin_size {0.3 0.6} -force_to_die_boundary
 
+# Every register of lane 0 raised by 300 um, off the height of the gap
+foreach inst [$block getInsts] {
+  if {[regexp {^g_lane\\?\[0\\?\]\.} [$inst getName]] && [[$inst getMaster] isSequential] && $inst ne $lane_flop} {
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {$y + [ord::microns_to_dbu 300.0]}]
+  }
+}
+
+# The die widened by 20 um, off the level's outline
+set outline [odb::Rect]
+$outline init 0 0 [expr {[$die xMax] + [ord::microns_to_dbu 20.0]}] [$die yMax]
+$block setDieArea $outline
+
 write_db $build_dir/fault/3_place.odb

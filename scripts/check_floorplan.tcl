@@ -61,6 +61,17 @@ if {[$die dx] != [$die dy]} {
 }
 report_check utilization $problems
 
+# OUTLINE
+# The die is the level's fixed outline, a square of DIE_SIZE um (2,100 for the base, 2,250 for the two-lane
+# derivative, derived in doc/plan.rst).
+set problems {}
+if {![info exists ::env(DIE_SIZE)]} {
+  lappend problems "no outline given (DIE_SIZE)"
+} elseif {![near $die_size $::env(DIE_SIZE)] || ![near [microns [$die dy]] $::env(DIE_SIZE)] || [$die xMin] != 0 || [$die yMin] != 0} {
+  lappend problems "the die ([microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]) is not the outline of $::env(DIE_SIZE) um"
+}
+report_check outline $problems
+
 # MACRO ORIENTATION AND POSITION
 # Kit SRAM pins lie on the bottom edge, so R0 and MY face down and MX and R180 face up.
 set problems {}
@@ -166,6 +177,40 @@ if {[dict size $delay_lines] == 8} {
   lappend problems "the bands need all eight delay lines"
 }
 report_check bands $problems
+
+# LANES
+# Each lane's registers centre on the middle band at the height of the back-to-back gap, where the element pins enter,
+# within 200 um of the gap's middle. At two lanes the arbiter, which has no register, lies between them.
+set problems {}
+if {[dict size $delay_lines] == 8} {
+  set gap_middle [expr {([microns [[[dict get $delay_lines 2] getBBox] yMax]] + [microns [[[dict get $delay_lines 1] getBBox] yMin]]) / 2.0}]
+  set lane_sums {}
+  foreach inst $cells {
+    if {![[$inst getMaster] isSequential] || ![regexp {^g_lane\\?\[(\d+)\\?\]\.} [$inst getName] -> lane]} continue
+    lassign [$inst getLocation] x y
+    dict lappend lane_sums $lane [list $x $y]
+  }
+  if {![dict size $lane_sums]} {
+    lappend problems "no lane registers found"
+  }
+  dict for {lane points} $lane_sums {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    set x [microns [expr {int($x / [llength $points])}]]
+    set y [microns [expr {int($y / [llength $points])}]]
+    puts "CHECK lane $lane registers [llength $points] centre ([format %.0f $x], [format %.0f $y]) gap_middle [format %.0f $gap_middle]"
+    if {abs($y - $gap_middle) > 200.0} {
+      lappend problems "lane $lane centres at ([format %.0f $x], [format %.0f $y]), more than 200 um from the gap's middle at [format %.0f $gap_middle]"
+    }
+  }
+} else {
+  lappend problems "the lanes check needs all eight delay lines"
+}
+report_check lanes $problems
 
 # READ REGISTERS
 # Every register behind a macro's read data sits within 100 um of its pin, which the macro's clock to read data needs,
