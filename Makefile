@@ -60,10 +60,17 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/parasitics.
 CLOSURE_DEPS = flow/closure.tcl flow/parasitics.tcl flow/extract.tcl constraints/ttdbf_flow_hold.sdc flow/report.tcl $(FLOW_COMMON)
 $(BUILD_DIR)/5_closure_1.odb: $(BUILD_DIR)/5_route.odb $(CLOSURE_DEPS)
 	CLOSURE_INPUT=$< CLOSURE_NAME=5_closure_1 $(OPENROAD) -log $(BUILD_DIR)/5_closure_1.log flow/closure.tcl
+# The derivative's first full pass stops after the first round (CLOSURE_ROUNDS=1), whose result goes on unchanged.
+CLOSURE_ROUNDS ?= 3
+ifeq ($(CLOSURE_ROUNDS),1)
+$(BUILD_DIR)/5_closure.odb: $(BUILD_DIR)/5_closure_1.odb
+	cp $< $@
+else
 $(BUILD_DIR)/5_closure_2.odb: $(BUILD_DIR)/5_closure_1.odb $(CLOSURE_DEPS)
 	CLOSURE_INPUT=$< CLOSURE_NAME=5_closure_2 $(OPENROAD) -log $(BUILD_DIR)/5_closure_2.log flow/closure.tcl
 $(BUILD_DIR)/5_closure.odb: $(BUILD_DIR)/5_closure_2.odb $(CLOSURE_DEPS)
 	CLOSURE_INPUT=$< CLOSURE_NAME=5_closure $(OPENROAD) -log $(BUILD_DIR)/5_closure.log flow/closure.tcl
+endif
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_closure.odb flow/finish.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(BUILD_DIR)/6_finish.log flow/finish.tcl
@@ -359,9 +366,11 @@ eco-signoff: eco eco-views eco-layout-image
 LANES2_DIR = build/ttdbf_lanes2
 LANES2_DIE_SIZE ?= 2250
 LANES2_THREADS ?= 7
+# One closure round in the first full pass: each round's detailed route of the derivative takes about an hour.
+LANES2_CLOSURE_ROUNDS ?= 1
 LANES2_VARS = DESIGN_JSON=designs/ttdbf_lanes2.json BUILD_DIR=$(LANES2_DIR) DIE_SIZE=$(LANES2_DIE_SIZE) \
   THREADS=$(LANES2_THREADS) SCAN_DIR=$(LANES2_DIR)/scan FOURSTATE_DIR=$(LANES2_DIR)/fourstate \
-  FLOORPLAN_EXTRA=flow/lanes2_floorplan.tcl
+  FLOORPLAN_EXTRA=flow/lanes2_floorplan.tcl CLOSURE_ROUNDS=$(LANES2_CLOSURE_ROUNDS)
 .PHONY: lanes2-signoff lanes2-bench lanes2-early level-signoff
 lanes2-%:
 	$(MAKE) $* $(LANES2_VARS)
