@@ -281,8 +281,9 @@ ci-lanes2:
 
 # FULL SIGN-OFF
 # Every level, each with the sign-off command and the project's own checks: the base, its I/O revision and the two-lane
-# derivative. The I/O revision starts once the base's final database exists and the derivative has a folder of its own,
-# so `make -k -j3 signoff` runs the three side by side.
+# derivative. The derivative has a folder of its own, so `make -k -j2 signoff` runs its chain beside the base's, and the
+# I/O revision takes the base's slot once the base's final database exists. Two sign-offs beside the derivative's
+# detailed route ran the 47 GB machine out of memory once, which -j3 would allow.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-base
 signoff: signoff-base eco-signoff lanes2-signoff

@@ -170,6 +170,47 @@ until the stage that measures them.
      - 0 (sign-off DRC)
      - equal to route_6 (databases byte-identical)
      - route_7.rst
+   * - lanes2_synth
+     - 63bc4d9
+     - synthesis of the two-lane derivative
+     -
+     -
+     -
+     -
+     -
+     - 154,522 cells, 75,992 without buffers
+     - sizing.rst, lanes2_placement.rst
+   * - lanes2_place_1
+     - 49719f2 flow with the derivative's design description (trial)
+     - detailed placement, die 2,260 um
+     - -0.494
+     - -1.248
+     -
+     -
+     -
+     - 88,104 cells, 1.4335 mm2; fixed the outline at 2,250 um
+     - lanes2_placement.rst
+   * - lanes2_place_2
+     - 63bc4d9
+     - detailed placement, die 2,250 um, read-port logic in the middle band
+     - +0.149
+     - 0
+     -
+     -
+     -
+     - 88,003 cells, 1.4316 mm2, 56.05%
+     - lanes2_placement.rst
+   * - route_8
+     - 63bc4d9
+     - full sign-off of both revisions of release 1.0 after the derivative's flow changes; SIGNOFF PASS on both
+     - +0.082
+     - 0
+     - +0.084
+     - 0
+     - 0 (sign-off DRC)
+     - equal to route_7 (databases byte-identical, GDS equal)
+     - route_8.rst
+LANES2_ROUTE_ROW
 
 ``runs/signoff.csv`` holds the main figures of route_6, for both revisions.
 Route_7 wrote it again and it came out byte-identical. It is written by

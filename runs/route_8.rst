@@ -72,6 +72,10 @@ position) do not change any build.
 
 So release 1.0's databases, netlists, views and GDS stand unchanged after the
 derivative's changes to the Makefile and flow scripts. Later commits change
-only the derivative's own files, the project's check scripts and the
-documents; ``git diff 63bc4d9 -- flow/floorplan.tcl flow/place.tcl`` and the
-base's stage rules of the Makefile show no change after this run.
+the derivative's own files, the project's check scripts, CI and the
+documents. One later change touches the base's stage rules in form only: the
+second and third closure rounds are written under ``CLOSURE_ROUNDS``, whose
+default of 3 gives the base the same rules and commands as before, while the
+derivative's first pass sets it to 1 (commit ``34cd21f``).
+``flow/floorplan.tcl``, ``flow/place.tcl`` and every other flow script the
+base runs are unchanged since this run.
