@@ -210,8 +210,18 @@ until the stage that measures them.
      - 0 (sign-off DRC)
      - equal to route_7 (databases byte-identical, GDS equal)
      - route_8.rst
-LANES2_ROUTE_ROW
+   * - lanes2_route_1
+     - 63bc4d9 (flow), 34cd21f (one closure round)
+     - first full pass of the derivative: one closure round, GDS, views, sign-off; SIGNOFF FAIL on slack alone
+     - -1.111
+     - -12.13
+     - +0.066
+     - 0
+     - 0 (sign-off DRC)
+     - 1.688 mm2 of cells, die 2,250 um, 131,706 decap cells
+     - lanes2_route_1.rst
 
-``runs/signoff.csv`` holds the main figures of route_6, for both revisions.
-Route_7 wrote it again and it came out byte-identical. It is written by
+``runs/signoff.csv`` holds the main figures of route_6, for both revisions,
+and of lanes2_route_1 for the derivative. Route_7 wrote the revisions' rows
+again and they came out byte-identical. It is written by
 ``signoff run --record`` on each configuration and is not edited by hand.

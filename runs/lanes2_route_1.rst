@@ -47,7 +47,37 @@ Sign-off
 ``signoff run signoff/ttdbf_lanes2.toml --record`` in both modes at every
 corner:
 
-SIGNOFF_RESULT
+::
+
+   SIGNOFF FAIL ttdbf_lanes2 (not signed off): 29 passed; failed: slack;
+   not applicable: frozen, rebuilt, levels, record
+
+Every check but slack passed: lock, design, bench, coverage, mutants,
+gatesim, size (75,965 cells without buffers and ties, bar 96,000), equiv,
+rtl, structure, crossings, placement, macros, grid, routing, antenna, power,
+ir, drc, lvs, corners, parasitics, clocks, electrical, sdc, constrained,
+exceptions, goals and faults (the D1 fault caught by bench:lanes). Record
+was not applicable because ``--record`` wrote the derivative's 17 figures to
+``runs/signoff.csv`` (the base's and I/O revision's rows are unchanged).
+Figures from ``report.json``:
+
+=================================  ==========================================
+figure                             derivative, lanes2_route_1
+=================================  ==========================================
+setup slack, slow corner           -1.111 ns, 22 of 24,243 endpoints, -12.13 ns
+hold slack                         +0.066 ns, met in both modes
+clock-pin slew, typical corner     67.5 ps (at most 150)
+port register skew, clk_dsp        0.041 ns slow, 0.032 ns typical
+cell area                          1.688 mm2 (die 5.0625 mm2)
+power at the workload              98.2 mW (typical corner)
+static IR drop                     0.17% VDD, 0.16% VSS
+worst capacitance                  292 fF of 300, a read-data register's
+                                   output, which loads both lanes' selects
+=================================  ==========================================
+
+The slack row of ``signoff/pending`` was added after this run; the same
+command with ``--only slack`` on the same databases then gives OPEN for
+slack (see the README).
 
 The one failing group is the accumulator bank read-out:
 ``u_beam_accum.retire_bank[2]`` through the bank and bin select to

@@ -217,7 +217,19 @@ Status: the derivative has been through one full pass, from synthesis to
 committed files (run lanes2_route_1, `runs/lanes2_route_1.rst`, flow of
 `63bc4d9` with the one-round closure rule of `34cd21f`). It is not signed
 off. The one failing check is setup timing at the slow corner, listed in
-`signoff/pending`; closure and release 1.1 follow. LANES2_VERDICT
+`signoff/pending`; closure and release 1.1 follow.
+
+| configuration | verdict in lanes2_route_1 |
+|---|---|
+| `signoff/ttdbf_lanes2.toml` | SIGNOFF FAIL ttdbf_lanes2: 29 passed; failed: slack; not applicable: frozen, rebuilt, levels, record |
+
+Every check but setup slack passed, DRC, LVS, IR drop, clocks, gate-level
+simulation, RTL comparison and the D1 fault among them, and every project
+script passed with its fault run. The slack row of `signoff/pending` was
+added after the run. `signoff run signoff/ttdbf_lanes2.toml --only slack` on the same
+databases then reports slack as open (`SIGNOFF PARTIAL ...; open: slack`).
+A whole run with that row has not been made; with every other check as
+above it would end SIGNOFF OPEN.
 
 | figure | specification or limit | derivative, measured | run |
 |---|---|---|---|
@@ -231,8 +243,9 @@ off. The one failing check is setup timing at the slow corner, listed in
 | routed setup WNS | met at the slow corner | -1.111 ns, 22 endpoints, TNS -12.13 ns (accumulator bank read-out); pending | lanes2_route_1 (sign-off) |
 | hold | slow and fast corners | met in both modes | lanes2_route_1 (sign-off) |
 | routed cells | | 97,605 after routing, before the closure round | lanes2_route_1 (flow) |
-| clock tree | slew, skew, fanout, SRAM offsets | sign-off clocks check passed; clock report passed at three corners | lanes2_route_1 |
-| static IR drop, LVS, routing layers | 3%, clean, Metal1-Metal5 | passed | lanes2_route_1 (sign-off) |
+| clock tree | clock-pin slew 150 ps at typical, port register skew, fanout 8 | met: slew 67.5 ps, port register skew 0.041 ns; clock report passed at three corners | lanes2_route_1 |
+| static IR drop | 3% per rail | 0.17% (static, ideal supplies), 98.2 mW at the workload | lanes2_route_1 (sign-off) |
+| DRC, LVS, layers | no violation | clean; routing and grid checks passed | lanes2_route_1 (sign-off) |
 
 ![routed derivative](doc/images/ttdbf_lanes2_routed.png)
 
@@ -267,6 +280,9 @@ Open for the derivative:
   derivative's closure takes the other two rounds and, if repair cannot
   close the four-bank select, a register stage in its own design
   description.
+* A read-data register output carries 292 fF against the 300 fF limit at
+  the slow corner (it loads both lanes' selects); it passes, with little
+  margin.
 * A run of `make -k -j2 signoff` in one command has not been made: the
   derivative's pass and route_8's rebuild of release 1.0 ran side by side as
   two commands, at the thread counts that command uses.
