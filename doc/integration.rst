@@ -21,6 +21,18 @@ equal to route_6's. Figures marked as
 estimates rest on a model or on a scaled extraction rather than on a
 measurement of the block.
 
+Route_8 rebuilt both revisions after the Makefile and flow changes made for
+the two-lane derivative and found their databases, netlists, views and GDS
+equal to route_7's (``runs/route_8.rst``), so these notes still hold.
+
+The two-lane derivative ``ttdbf_lanes2`` (2,250 um square, same ports, pin
+sides, clocks and budgets) is not released and is not for integration yet:
+its first full pass fails setup by 1.111 ns at the slow corner. ``make
+lanes2-views`` writes its views into ``build/ttdbf_lanes2/views`` with the
+same scripts and view check as the base; their cell is named ``ttdbf``
+like the release's, so a chip that takes the derivative takes it in place
+of the base, not beside it.
+
 Hand-off views
 --------------
 
