@@ -48,6 +48,10 @@ coverage run and counts, per run, the arbiter's not-granted branch
    LANE_COVERAGE total not_granted 804 hold 209 over 12 runs
    LANE_COVERAGE PASS
 
+The whole sign-off of lanes2_route_1 ran the script on its own coverage run,
+as ``make lanes2-signoff`` does, and printed the same totals (804 and 209)
+and ``LANE_COVERAGE PASS``.
+
 Lane 1 held its request in 209 clock cycles of bench:lanes, and lane 0, the
 lowest lane, never lost the grant, as the plan says. The not-granted count is
 of evaluations of the combinational conflict check, which include

@@ -29,7 +29,7 @@ closure round 1      02:52 to 03:48   repair: 97 cells added, 35 resized, 43 ant
                                       +0.065 ns after repair, -1.111 ns once the new wires were
                                       extracted (22 endpoints); hold +0.066 ns fast
 finish, GDS, views   03:48 to 03:52
-sign-off             from 03:52
+sign-off             03:52 to 04:51
 ===================  ===============  ==============================================================
 
 Each closure round of the derivative re-routes in detail for about an hour,
@@ -114,6 +114,13 @@ final database) while the sign-off ran; all passed, 4 min 9 s, exit status 0:
 * floorplan and scan check on the placement: all passed; fault run caught
   all nine planted faults;
 * view check at three corners: all passed; fault run caught all five.
+
+``make -k lanes2-signoff`` then ran the same scripts itself after the
+sign-off, and the lane coverage script on the sign-off's coverage run
+(``LANE_COVERAGE PASS``, 804 and 209) with its fault run
+(``make lane-coverage-fault``); all passed. The command ended at 05:02 with
+exit status 2, from the sign-off's FAIL on slack alone; from the restarted
+closure round it took 72 min, sign-off and scripts included.
 
 Hand-off views in ``build/ttdbf_lanes2/views`` (``make lanes2-views``): GDS,
 LEF, Liberty at three corners, netlist, SPEF at three corners and SDC.
