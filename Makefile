@@ -385,7 +385,8 @@ eco-signoff: eco eco-views eco-layout-image
 LANES2_DIR = build/ttdbf_lanes2
 LANES2_DIE_SIZE ?= 2250
 LANES2_THREADS ?= 7
-# One closure round in the first full pass: each round's detailed route of the derivative takes about an hour.
+# One closure round: lanes2_route_2 came out of detailed routing with setup met, and its one round (two detailed-routing
+# passes) took 34 minutes.
 LANES2_CLOSURE_ROUNDS ?= 1
 LANES2_VARS = DESIGN_JSON=designs/ttdbf_lanes2.json BUILD_DIR=$(LANES2_DIR) DIE_SIZE=$(LANES2_DIE_SIZE) \
   THREADS=$(LANES2_THREADS) SCAN_DIR=$(LANES2_DIR)/scan FOURSTATE_DIR=$(LANES2_DIR)/fourstate \
