@@ -517,12 +517,12 @@ scan_out           out   south  Metal2   8     1,573.44 to 1,620.00
 Clock insertion at the registers, from ``make lanes2-clock-report`` on the
 routed database (ns, mean and range):
 
-=========  =====================  =====================  =====================
-clock      slow                   typical                fast
-=========  =====================  =====================  =====================
-clk_dsp    2.311 (2.099 to 2.613) 1.545 (1.401 to 1.808) 1.108 (1.009 to 1.350)
-clk_reg    0.770 (0.753 to 0.926) 0.503 (0.490 to 0.608) 0.348 (0.338 to 0.425)
-=========  =====================  =====================  =====================
+=========  ======================  ======================  ======================
+clock      slow                    typical                 fast
+=========  ======================  ======================  ======================
+clk_dsp    2.311 (2.099 to 2.613)  1.545 (1.401 to 1.808)  1.108 (1.009 to 1.350)
+clk_reg    0.770 (0.753 to 0.926)  0.503 (0.490 to 0.608)  0.348 (0.338 to 0.425)
+=========  ======================  ======================  ======================
 
 The SRAMs are clocked 0.268 to 0.370 ns ahead of the registers at the slow
 corner and 0.149 to 0.193 ns at the fast corner.

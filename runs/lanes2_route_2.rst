@@ -164,9 +164,72 @@ what extraction later finds, and the whole block -0.62 ns at global route
 against +0.341 ns extracted. The worst path at global route, lane 1's
 forward word read from its branch-sum buffer (``out_index`` through two
 ``buf_1`` fanout trees to ``fwd_real``), was itself +0.341 ns once routed,
-so the estimate reads about 1 ns pessimistic there; which of its nets carry
-the difference was not traced. That is the side we want the estimate to err
-on, since repair after detailed routing costs a whole routing pass.
+so the estimate reads about 1 ns pessimistic there. That is the side we
+want the estimate to err on, since repair after detailed routing costs a
+whole routing pass. The trace below, made after the pass, finds where.
+
+Trace of the global-route estimate on lane 1's forward read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global-route column is the route stage's own report of the path
+(``5_route.log``, written by ``flow/lanes2_route.tcl`` after the repair at
+global route). The extracted column is the same path through the same
+cells on the routed database: ``scripts/path_trace.tcl`` with
+``TRACE_DB=build/ttdbf_lanes2/5_route.odb``,
+``TRACE_SPEF=build/ttdbf_lanes2/5_route_slow.spef``, from
+``g_lane[1].u_lane.out_index[1]$_DFFE_PN0P_/CLK`` to
+``fwd_real[31]$_DFFE_PP_/D`` through the nine fanout and gate outputs of the
+reported path, and ``scripts/net_layers.py`` for each net's routed length by
+layer (both run in the main checkout on 2026-12-25, on this pass's
+databases). Slow corner, capacitance with pins. The table lists the stages
+whose delay differs by 0.045 ns or more; each of the other 13 differs by
+less.
+
+================  =========  ==========  ==============  ===============  =======
+driver, net       global     extracted   routed um       stage delay      gap
+                  route fF   fF          (Metal4/5)      (grt / ext) ns   ns
+================  =========  ==========  ==============  ===============  =======
+``fanout16442``   77         54          326 (159/152)   0.485 / 0.365    +0.120
+``fanout15895``   97         85          407 (224/73)    0.530 / 0.478    +0.052
+``fanout15853``   88         79          403 (289/14)    0.591 / 0.542    +0.049
+``fanout15829``   78         66          278 (126/66)    0.473 / 0.418    +0.055
+``_214055_``      20         15          70 (0/0)        0.292 / 0.242    +0.050
+``_214106_``      68         34          309 (152/154)   0.657 / 0.391    +0.266
+``_214104_``      17         15          69 (0/0)        0.263 / 0.214    +0.049
+``_214109_``      8          5           13 (0/0)        0.232 / 0.152    +0.080
+``_214110_``      9          5           15 (0/0)        0.163 / 0.110    +0.053
+all 22 stages     932        797                         8.641 / 7.607    +1.034
+================  =========  ==========  ==============  ===============  =======
+
+The launch and capture clocks both arrive 0.21 ns later at global route than
+extracted, so the clock adds 0.001 ns to the gap and the data path carries
+all of it (8.641 ns against 7.607 ns from clock pin to data pin).
+
+* Two nets carry half of it. ``_214106_``'s net (a ``nand2_1`` driving
+  309 um in the middle band, half on Metal5) is estimated at 68 fF and
+  extracted at 34 fF. With the slower edge this gives to the next two
+  stages, it accounts for 0.40 ns. ``fanout16442``'s net (326 um, 152 um on
+  Metal5) is estimated at 77 fF and extracted at 54 fF, which is 0.12 ns.
+  Both nets have about 150 um of Metal5. The estimate takes Metal5 at
+  0.20 fF/um (0.224 fF/um at the slow corner), the third quartile of the
+  long nets over the macro field (``flow/lanes2_layer_rc.tcl``). These two
+  nets run in the middle band, with few neighbours, and extract at about
+  0.10 fF/um over all their layers. At the platform's Metal5 value the two
+  estimates would be about 20 fF lower each, which is most of their gap.
+* The other 20 stages carry the rest, up to 6 fF more capacitance each
+  (8 fF on ``fanout16411``'s net) and 0.02 to 0.05 ns a stage, partly from
+  the slower edges ahead of them. Nets without Metal5 show this as well, so it is
+  not the derivative's value. It is the general pessimism of the platform's
+  layer values and the guides' lengths against the routed wire.
+
+The cause is that the estimate gives every Metal5 wire one value, and that
+value was set for the dense runs across the macro field that bind the lane
+paths. An estimate by region (the macro field against the logic bands) would
+remove most of the gap on this path. The flow's ``set_layer_rc`` takes one
+value per layer and corner, so that would need the estimate to be corrected
+per net. It is not done: the derivative is signed off with this estimate,
+and the error is on the safe side. It costs about 1 ns of needless repair
+pressure on this path at global route.
 
 On route 2's own routed database the fit gives Metal5 0.185 fF/um, inside the
 range the estimate was set from.
@@ -189,16 +252,16 @@ limit), and the rest stayed within the ``sdfrbpq_1`` limit with margin. The
 worst capacitance margin of the block is now on a delay line's write-data
 register, which the one-lane design has as well.
 
-==========================================  ===================  ===================
-electrical margin, slow corner              lanes2_route_1       lanes2_route_2
-==========================================  ===================  ===================
-worst capacitance, any pin                  292 of 300 fF        272 of 300 fF
-                                            (read-data register) (write-data register)
-worst read-data register load               292 of 300 fF        426 of 600 fF
-                                                                 (``sdfrbpq_2``)
-worst transition                            2.342 of 2.507 ns    2.257 of 2.507 ns
-                                            (a wire buffer)      (a wire buffer)
-==========================================  ===================  ===================
+===============================  =====================  ======================
+electrical margin, slow corner   lanes2_route_1         lanes2_route_2
+===============================  =====================  ======================
+worst capacitance, any pin       292 of 300 fF          272 of 300 fF
+                                 (read-data register)   (write-data register)
+worst read-data register load    292 of 300 fF          426 of 600 fF
+                                                        (``sdfrbpq_2``)
+worst transition                 2.342 of 2.507 ns      2.257 of 2.507 ns
+                                 (a wire buffer)        (a wire buffer)
+===============================  =====================  ======================
 
 Route 2's figures are sign-off's (its report and the same SPEF); route 1's
 are from the flow's extraction of its closed database with the same rules,

@@ -297,7 +297,12 @@ Open for the derivative:
   pass in the derivative's whole sign-off.
 * The global-route estimate now errs on the pessimistic side: -0.62 ns at
   global route against +0.341 ns extracted in lanes2_route_2, on lane 1's
-  forward word read; which nets carry the difference was not traced.
+  forward word read. Traced after the pass (`scripts/path_trace.tcl`,
+  `scripts/net_layers.py`): two middle-band nets with about 150 um of Metal5
+  each carry half of the 1.03 ns, because the estimate gives all Metal5 the
+  value of the dense runs over the macro field (0.20 fF/um) and these
+  extract at about 0.10; the other 20 stages carry 0.02 to 0.05 ns each. An
+  estimate by region is not made (`runs/lanes2_route_2.rst`).
 * A closure round still costs at least one full detailed-routing pass (about
   15 minutes) whatever it changes, and a second when the repair's new wires
   need a diode.
