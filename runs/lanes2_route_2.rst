@@ -371,8 +371,33 @@ mutants                            28 of 30, 17 of 20
 =================================  ==========================================
 
 The clock-pin slew (67.5 to 93.2 ps) and port register skew (0.041 to
-0.183 ns) grew from the first pass but stay within their limits; their
-cause was not traced in this run.
+0.183 ns) grew from the first pass but stay within their limits. Their
+causes were traced after the pass with ``scripts/clock_paths.tcl`` on the
+final database and its slow clock SPEF (``6_final_clock_slow.spef``), which
+expands each register's clock path buffer by buffer. The first pass's
+database is no longer kept, so the comparison is with the neighbours in this
+one:
+
+* Port register skew. The sign-off names ``m_beam_tdata[3]``'s register,
+  0.18 ns before the mean of the 109 port registers at the slow corner. Its
+  clock pin hangs on a branch buffer of the register tree
+  (``clkbuf_8_251_0_clk_dsp_regs``, fanout 5), one level above the leaves,
+  and its clock arrives at 2.239 ns. Its neighbour ``m_beam_tdata[0]``
+  hangs on a leaf buffer below that branch (``clkbuf_leaf_639``, fanout 8)
+  and arrives at 2.362 ns. The tree builder put the one sink on the branch
+  buffer; the skew is that one buffer level (0.12 ns).
+* Clock-pin slew. The worst pin, 93.2 ps at the typical corner, is a
+  synthesis-bank register (``u_synthesis.g_slot[0].g_point[4].point_value[21]``)
+  on its point's gated tree. The last buffer of that tree
+  (``clkbuf_3_1_0`` of ``point_clk``) drives five sinks and 143 fF at the
+  slow corner, mostly wire: the slew is 72 ps at the buffer and 111 ps at
+  the far pin, 44 ps of wire delay later. That point's registers stand far
+  apart, and the gated tree's last level spans them.
+
+Neither is repaired: both are within their limits with margin (0.5 ns and
+150 ps), and the derivative's flow is the one signed off. A rebuild of the
+register tree with the port registers kept at the leaf level, and a smaller
+cluster diameter on the gated trees, would address them.
 
 Project scripts
 ---------------

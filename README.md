@@ -303,6 +303,11 @@ Open for the derivative:
   value of the dense runs over the macro field (0.20 fF/um) and these
   extract at about 0.10; the other 20 stages carry 0.02 to 0.05 ns each. An
   estimate by region is not made (`runs/lanes2_route_2.rst`).
+* Clock-pin slew (93.2 ps) and port register skew (0.185 ns) grew from the
+  first pass (67.5 ps, 0.041 ns) and stay within their limits. Traced with
+  `scripts/clock_paths.tcl`: one beam port register hangs on a branch buffer
+  one level above the leaves, and one gated tree's last buffer spans far
+  registers (143 fF). Neither is repaired (`runs/lanes2_route_2.rst`).
 * A closure round still costs at least one full detailed-routing pass (about
   15 minutes) whatever it changes, and a second when the repair's new wires
   need a diode.
