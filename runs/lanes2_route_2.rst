@@ -385,7 +385,10 @@ one:
   and its clock arrives at 2.239 ns. Its neighbour ``m_beam_tdata[0]``
   hangs on a leaf buffer below that branch (``clkbuf_leaf_639``, fanout 8)
   and arrives at 2.362 ns. The tree builder put the one sink on the branch
-  buffer; the skew is that one buffer level (0.12 ns).
+  buffer; the skew is that one buffer level (0.12 ns). This is the func
+  mode's figure (0.183 ns). In shift mode the scan ports add registers, and
+  the worst is ``g_lane[0].u_lane.branch_sum[981]``, 0.185 ns after the
+  mean; its path was not expanded.
 * Clock-pin slew. The worst pin, 93.2 ps at the typical corner, is a
   synthesis-bank register (``u_synthesis.g_slot[0].g_point[4].point_value[21]``)
   on its point's gated tree. The last buffer of that tree

@@ -305,9 +305,11 @@ Open for the derivative:
   estimate by region is not made (`runs/lanes2_route_2.rst`).
 * Clock-pin slew (93.2 ps) and port register skew (0.185 ns) grew from the
   first pass (67.5 ps, 0.041 ns) and stay within their limits. Traced with
-  `scripts/clock_paths.tcl`: one beam port register hangs on a branch buffer
-  one level above the leaves, and one gated tree's last buffer spans far
-  registers (143 fF). Neither is repaired (`runs/lanes2_route_2.rst`).
+  `scripts/clock_paths.tcl`: in func mode (0.183 ns) one beam port register
+  hangs on a branch buffer one level above the leaves, and one gated tree's
+  last buffer spans far registers (143 fF). The shift mode's worst port
+  register (`g_lane[0].u_lane.branch_sum[981]`, 0.185 ns late) was not
+  traced. Neither is repaired (`runs/lanes2_route_2.rst`).
 * A closure round still costs at least one full detailed-routing pass (about
   15 minutes) whatever it changes, and a second when the repair's new wires
   need a diode.
