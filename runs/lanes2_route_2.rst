@@ -388,7 +388,12 @@ one:
   buffer; the skew is that one buffer level (0.12 ns). This is the func
   mode's figure (0.183 ns). In shift mode the scan ports add registers, and
   the worst is ``g_lane[0].u_lane.branch_sum[981]``, 0.185 ns after the
-  mean; its path was not expanded.
+  mean. With ``CLOCK_MODE=shift`` the script shows it behind a clock gate
+  of lane 0's branch-sum buffer (``g_half[1].g_entry[11].u_gate``) and two
+  levels of that gate's tree; its neighbour ``branch_sum[980]`` arrives
+  within 1 ps of it. A register behind a clock gate whose scan output is a
+  port carries the gate's latency; this is the late side of the same
+  figure.
 * Clock-pin slew. The worst pin, 93.2 ps at the typical corner, is a
   synthesis-bank register (``u_synthesis.g_slot[0].g_point[4].point_value[21]``)
   on its point's gated tree. The last buffer of that tree

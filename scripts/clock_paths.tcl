@@ -3,6 +3,7 @@
 #   CLOCK_DB    the routed database
 #   CLOCK_SPEF  its slow-corner SPEF
 #   CLOCK_REGS  register instance names, separated by spaces
+#   CLOCK_MODE  optional, func (default) or shift: the mode whose SDC is read
 # For each register it prints the worst path from it with the launch clock expanded (slew, capacitance and fanout
 # of each clock buffer), which shows the level of the tree the register hangs on and what that buffer drives.
 # A register that is not found stops the script with an error.
@@ -13,6 +14,12 @@ foreach name {CLOCK_DB CLOCK_SPEF CLOCK_REGS} {
   }
 }
 set stage_input $::env(CLOCK_DB)
+# open.tcl reads the SDC named sdc_func: in shift mode that is the shift mode's.
+set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  error "CLOCK_MODE is $mode, not func or shift"
+}
+set sdc_func [set sdc_$mode]
 source flow/open.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -22,6 +29,6 @@ foreach reg $::env(CLOCK_REGS) {
   if {[llength $cell] != 1} {
     error "no single register $reg"
   }
-  puts "CLOCK_PATH $reg"
+  puts "CLOCK_PATH $mode $reg"
   report_checks -from $cell -corner slow -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
 }

@@ -307,9 +307,9 @@ Open for the derivative:
   first pass (67.5 ps, 0.041 ns) and stay within their limits. Traced with
   `scripts/clock_paths.tcl`: in func mode (0.183 ns) one beam port register
   hangs on a branch buffer one level above the leaves, and one gated tree's
-  last buffer spans far registers (143 fF). The shift mode's worst port
-  register (`g_lane[0].u_lane.branch_sum[981]`, 0.185 ns late) was not
-  traced. Neither is repaired (`runs/lanes2_route_2.rst`).
+  last buffer spans far registers (143 fF). In shift mode (0.185 ns) the worst
+  is a branch-sum register behind a clock gate and two levels of its gated
+  tree. Neither is repaired (`runs/lanes2_route_2.rst`).
 * A closure round still costs at least one full detailed-routing pass (about
   15 minutes) whatever it changes, and a second when the repair's new wires
   need a diode.
