@@ -386,14 +386,14 @@ one:
   hangs on a leaf buffer below that branch (``clkbuf_leaf_639``, fanout 8)
   and arrives at 2.362 ns. The tree builder put the one sink on the branch
   buffer; the skew is that one buffer level (0.12 ns). This is the func
-  mode's figure (0.183 ns). In shift mode the scan ports add registers, and
-  the worst is ``g_lane[0].u_lane.branch_sum[981]``, 0.185 ns after the
+  mode's figure (0.183 ns). Shift mode counts 121 port registers against
+  func's 109, and the worst is ``g_lane[0].u_lane.branch_sum[981]``, 0.185 ns after the
   mean. With ``CLOCK_MODE=shift`` the script shows it behind a clock gate
   of lane 0's branch-sum buffer (``g_half[1].g_entry[11].u_gate``) and two
   levels of that gate's tree; its neighbour ``branch_sum[980]`` arrives
-  within 1 ps of it. A register behind a clock gate whose scan output is a
-  port carries the gate's latency; this is the late side of the same
-  figure.
+  within 1 ps of it. Which port it meets in shift mode was not looked up.
+  It carries the gate's latency, so it is the late side of the figure where
+  ``m_beam_tdata[3]`` is the early side in func mode.
 * Clock-pin slew. The worst pin, 93.2 ps at the typical corner, is a
   synthesis-bank register (``u_synthesis.g_slot[0].g_point[4].point_value[21]``)
   on its point's gated tree. The last buffer of that tree
