@@ -26,9 +26,11 @@ the two-lane derivative and found their databases, netlists, views and GDS
 equal to route_7's (``runs/route_8.rst``), so these notes still hold.
 
 The two-lane derivative ``ttdbf_lanes2`` is signed off (run lanes2_route_2)
-but not yet released: release 1.1, which is to hold it beside the two
-revisions, has not been built and tagged. Its views and what a chip must
-change to take it are in the last section of these notes.
+and released in release 1.1 (tag ``v1.1``) beside the two revisions. Route_10
+built all three in one command with ``--release`` sign-offs and found each
+equal to the run its notes come from: both revisions to route_8's build, the
+derivative to lanes2_route_2's (``runs/route_10.rst``). Its views and what a
+chip must change to take it are in the last section of these notes.
 
 Hand-off views
 --------------

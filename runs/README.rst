@@ -240,8 +240,19 @@ until the stage that measures them.
      - 0 (sign-off DRC)
      - 96,353 cells, 1.690 mm2, die 2,250 um, 131,625 decap cells
      - lanes2_route_2.rst
+   * - route_10
+     - d58a18b (release 1.1)
+     - one full sign-off of all three levels from a clean clone with --release; SIGNOFF PASS on each
+     - +0.082 base, +0.339 derivative
+     - 0
+     - +0.084 base, +0.098 derivative
+     - 0
+     - 0 (sign-off DRC)
+     - equal to route_8 (both revisions) and to lanes2_route_2 (derivative): databases byte-identical, GDS equal
+     - route_10.rst
 
 ``runs/signoff.csv`` holds the main figures of route_6, for both revisions,
 and of lanes2_route_2 for the derivative. Route_7 wrote the revisions' rows
-again and they came out byte-identical. It is written by
+again and they came out byte-identical, and route_10's release runs passed
+record against the file for all three levels. It is written by
 ``signoff run --record`` on each configuration and is not edited by hand.

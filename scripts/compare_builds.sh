@@ -4,6 +4,7 @@
 # Prints one line per file and ends on COMPARE EQUAL, or COMPARE DIFFERENT with exit status 1. A missing file fails.
 #
 #   scripts/compare_builds.sh REFERENCE_BUILD NEW_BUILD
+# COMPARE_LEVELS names other level folders (default: ttdbf ttdbf/eco), e.g. COMPARE_LEVELS=ttdbf_lanes2.
 set -euo pipefail
 reference=${1:?reference build folder}
 new=${2:?new build folder}
@@ -14,7 +15,8 @@ md5() {
   md5sum "$1" | cut -c1-32
 }
 
-for level in ttdbf ttdbf/eco; do
+levels=${COMPARE_LEVELS:-ttdbf ttdbf/eco}
+for level in $levels; do
   for file in 6_final.odb 6_final.v views/ttdbf.v views/ttdbf.lef views/ttdbf.sdc views/ttdbf_slow.lib \
     views/ttdbf_typ.lib views/ttdbf_fast.lib; do
     for side in "$reference" "$new"; do

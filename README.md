@@ -9,8 +9,9 @@ built in IHP SG13G2 at 115 MHz (`clk_dsp`) with a 25 MHz register port
 (`clk_reg`), ten SRAM macros and one read lane. It comes in two revisions:
 the base, for the current top floorplan, and the I/O revision, whose beam
 pins stand on the north edge. A derivative at two read lanes, `ttdbf_lanes2`,
-is signed off in its second full pass (see its section below); release 1.0
-is unchanged by it, and release 1.1 with all three levels is not made yet.
+is signed off in its second full pass (see its section below). Release 1.1
+(tag `v1.1`) holds all three levels, built and signed off with `--release`
+in one command (route_10); release 1.0 is unchanged by it.
 
 ![routed block](doc/images/ttdbf_routed.png)
 
@@ -219,9 +220,9 @@ Status: the derivative is signed off. Its second full pass, lanes2_route_2
 checkout at 7 threads), went from synthesis through one closure round to
 `signoff run signoff/ttdbf_lanes2.toml --record` in both modes at every
 corner, and every project script passed on the same database with its fault
-run. `signoff/pending` keeps only the early run's 'tool:' row. Release 1.1,
-which needs the three levels from one command and the release run, is the
-next work (see Release 1.1 below).
+run. `signoff/pending` keeps only the early run's 'tool:' row. Release 1.1
+rebuilt it byte for byte in one command and passed `--release` on it
+(route_10, see Release 1.1 below).
 
 | configuration | verdict |
 |---|---|
@@ -283,8 +284,6 @@ Closed for the derivative:
 
 Open for the derivative:
 
-* Release 1.1: the one-command build of all three levels, `signoff run
-  --release` and the tag `v1.1` (see Release 1.1 below).
 * Five mutants survive with and without the added testbench, three of them in
   lane 1; each depends on a state that no input reaches after a reset
   (`runs/lanes2_function.rst`). The added testbench does not count at a
@@ -319,23 +318,66 @@ Open for the derivative:
 
 ## Release 1.1
 
-Release 1.1 is to hold the base, the I/O revision and the derivative, all
-three signed off from one build. It is not made yet:
+Release 1.1 holds the base, the I/O revision and the two-lane derivative,
+all three signed off from one build. It is tagged `v1.1`.
 
-* One `make -k -j2 signoff` of all three levels from a clean clone of the
-  release commit has not been run. Its parts ran side by side as separate
-  commands: the derivative's second pass (lanes2_route_2, synthesis to
-  the end of its scripts in about 3 h 30 min of stage time, leaving out a
-  first closure attempt that was replaced) beside route_9's rebuild
-  of both revisions to their views (1 h 53 min). From these we estimate
-  about four hours for the one command, bounded by the derivative.
-* `signoff run --release` has not been run on the three configurations, and
-  `v1.1` is not tagged.
-* Route_9 (`runs/route_9.rst`) rebuilt the base and the I/O revision at
-  `a5f30fe`, after the flow changes the derivative's closure made, to
-  release 1.0's databases, netlists and views by MD5 and GDS by KLayout.
-  One later closure step runs only for the derivative; the base was not
-  rebuilt after it.
+Route_10 (`runs/route_10.rst`) built it in one command: `make -k -j2
+signoff SIGNOFF_FLAGS=--release` in a clean clone of commit `d58a18b`,
+beside the limits' source, from 11:20 to 14:09 UTC on 2026-12-25 (2 h 49
+min), exit status 0. Every level's sign-off ran with `--release`, so its
+verdict is the release verdict:
+
+| configuration | verdict in route_10 (`--release`) |
+|---|---|
+| `signoff/ttdbf.toml` | SIGNOFF PASS ttdbf: 30 passed (lock and record included); not applicable: frozen, rebuilt, levels, faults |
+| `signoff/ttdbf_eco.toml` | SIGNOFF PASS ttdbf_eco: 31 passed (lock and record included); not applicable: rebuilt, levels, faults |
+| `signoff/ttdbf_lanes2.toml` | SIGNOFF PASS ttdbf_lanes2: 31 passed (lock, record and its fault run included); not applicable: frozen, rebuilt, levels |
+
+Every project script and fault run passed in the same command: clock
+report, scan shift, four-state simulation, floorplan and scan check and view
+check for the base and the derivative, the I/O revision's check and view
+check, and the lane coverage.
+
+Each level was rebuilt exactly. `scripts/compare_builds.sh` found both
+revisions equal to release 1.0 (route_8's build): databases, netlists and
+views by MD5, SPEF without its date line, GDS by KLayout. With
+`COMPARE_LEVELS=ttdbf_lanes2` it found the derivative equal to the signed-off
+lanes2_route_2 in the same way. So the figures of the sections above hold
+for release 1.1 as built. The derivative's table of targets against results
+is its section's table; route_10's sign-off gave the same figures (setup
++0.339 ns, hold +0.098 ns, worst capacitance 272 of 300 fF, worst
+transition 2.257 of 2.507 ns, 100.0 mW, IR drop 0.11%, 96,353 cells).
+
+The tag is on the commit that landed with this section. It differs from
+`d58a18b` only in the README, the run records, the integration notes and
+four scripts that neither the build nor the sign-off reads
+(`scripts/path_trace.tcl`, `scripts/net_layers.py`,
+`scripts/clock_paths.tcl`, and `scripts/compare_builds.sh`, which gained
+`COMPARE_LEVELS`).
+
+Mutants at the release: the release run counts the held testbench alone, and
+the derivative's result is 28 of 30 and 17 of 20 with or without its added
+testbench (both bars met). Five survive: 5, 28, 90, 91 and 104
+(`runs/lanes2_function.rst`).
+
+Open at release 1.1:
+
+* The derivative's early constraint run on its synthesized netlist stays
+  open on three scan exceptions under its 'tool:' row in `signoff/pending`
+  (retried with signoff 1.6d on 2026-12-25: still open). The row covers
+  nothing in a whole or release run, and the release passed with it in the
+  file. CI keeps that early run.
+* Five mutant survivors in the derivative and two in the base, as above and
+  in the base's section.
+* The derivative's global-route estimate is about 1 ns pessimistic on lane
+  1's forward read. The cause is traced: one Metal5 value for the whole
+  die. It is not repaired.
+* A closure round costs at least one full detailed-routing pass.
+* The derivative's clock-pin slew and port register skew grew from its
+  first pass, within their limits. The causes are traced, and they are not
+  repaired.
+* Cells: 65,658 placed in the base and 87,270 in the derivative, against
+  the specification's estimate of about 32,000.
 
 ## Using the repository
 
@@ -366,8 +408,8 @@ script. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. The base runs at
 the machine's 15 cores side by side; the I/O revision follows the base in
 its slot. With two sign-offs running beside the derivative's detailed route
 the machine's 47 GB ran out once (`runs/lanes2_route_1.rst`), which `-j2`
-avoids and `-j3` would allow. That command has not yet been run in one piece
-with the derivative in it (see Release 1.1).
+avoids and `-j3` would allow. With all three levels it took 2 h 49 min in
+route_10 (`SIGNOFF_FLAGS=--release`).
 
 `make lanes2-lane-paths` reports both lanes' request and read paths at
 placement and on the routed and closed databases, and
