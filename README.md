@@ -348,8 +348,9 @@ is its section's table; route_10's sign-off gave the same figures (setup
 +0.339 ns, hold +0.098 ns, worst capacitance 272 of 300 fF, worst
 transition 2.257 of 2.507 ns, 100.0 mW, IR drop 0.11%, 96,353 cells).
 
-The tag is on the commit that landed with this section. It differs from
-`d58a18b` only in the README, the run records, the integration notes and
+The tag `v1.1` is on commit `c5696d1`, and `v1.0` on `14bb122` (a checkout
+without the tags can set them again with `git tag v1.1 c5696d1` and `git
+tag v1.0 14bb122`). `c5696d1` differs from `d58a18b` only in the README, the run records, the integration notes and
 four scripts that neither the build nor the sign-off reads
 (`scripts/path_trace.tcl`, `scripts/net_layers.py`,
 `scripts/clock_paths.tcl`, and `scripts/compare_builds.sh`, which gained
@@ -395,7 +396,7 @@ floorplan and scan check with its fault run, and the four-state simulation.
 For the two-lane derivative: `signoff run signoff/ttdbf_lanes2.toml --only
 lock,design,bench,mutants` (the mutants with its added testbench), its
 synthesis and `signoff run --early` on its synthesized netlist. CI of
-`0fbdfe2` (clean clone, empty HOME) took 17 min 52 s.
+`c5696d1` (clean clone, empty HOME) took 16 min 41 s.
 
 `make -k -j2 signoff` rebuilds every level from a clean checkout to GDS and
 views, and runs for each the whole sign-off command and the project's
