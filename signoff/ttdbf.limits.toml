@@ -69,3 +69,9 @@ max = 512
 [[goal]]
 figure = "die_area_um2"
 max = 4410000
+
+# POWER
+# Release 1.2 cuts the workload's power at the typical corner, mostly in the clock network (72.2 mW in release 1.1).
+[[goal]]
+figure = "power_mw"
+max = 64

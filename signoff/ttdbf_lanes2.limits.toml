@@ -77,3 +77,9 @@ max = 2
 [[goal]]
 figure = "die_area_um2"
 max = 5062500
+
+# POWER
+# Release 1.2 cuts the workload's power at the typical corner, mostly in the clock network (100.0 mW in release 1.1).
+[[goal]]
+figure = "power_mw"
+max = 90
