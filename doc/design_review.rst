@@ -186,3 +186,71 @@ not by a new test.
      - the rebuild of both revisions after those changes, compared with
        release 1.0 by MD5 and KLayout's layout comparison
        (``runs/route_8.rst``)
+
+Power recovery
+--------------
+
+The plan for release 1.2, the same three levels at lower power, was reviewed
+against release 1.1's sign-off power and its instance power table. The
+findings P1 to P4 and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - Goals of 60 and 82 mW priced every leaf as toggling each cycle.
+       About 3,900 of the base's 8,441 registers (6,528 of the derivative's
+       12,076) already sit behind clock gates that open rarely, so resizing
+       the other leaves from buf_16 to buf_2 saves about 10.6 mW, which
+       leaves 61.6 mW in the base and about 87 mW in the derivative.
+     - blocker
+     - The goals follow the count of leaves that run every cycle: at most
+       64 mW for the base and its I/O revision and 90 mW for the derivative.
+       The saving of each step is computed from release 1.1's instance power
+       table before it is built.
+     - ``runs/power_1.rst``; sign-off power of each level
+   * - P2
+     - The gating rule admits the synthesis bank's point and window
+       registers (56 bits, loaded a quarter of the frame). A gate and three
+       leaves below it move their launch clock 0.35 to 0.43 ns later at the
+       slow corner, while the capture registers stay ungated, so a path
+       launched there within that margin of the worst slack fails.
+     - major
+     - No group whose registers launch a path within 0.5 ns of the worst
+       setup slack is gated. Each candidate is recorded with its worst
+       launching slack. Release 1.1's worst base path runs from
+       ``u_beam_accum.read_index[3]`` (+0.082 ns); the point registers'
+       worst launch is +0.293 ns and the window's +0.512 ns, so both stay
+       ungated by the rule.
+     - candidate table in ``runs/power_1.rst``; setup at clock tree
+       synthesis and at sign-off
+   * - P3
+     - Sized to the 150 ps typical limit alone, a buf_2 leaf on 40 fF gives
+       a 141 ps edge at the slow corner. Clock-to-Q of sdfrbpq_1 rises by
+       about 50 ps and setup falls by only 20 ps, so the base's worst path
+       loses its margin, more so when captured on a partly filled leaf (a
+       buf_2 leaf moves from 153 to 212 ps between 15 and 40 fF).
+     - major
+     - Leaves are sized for about 90 ps at the slow corner (buf_4 at a full
+       leaf), never buf_2, and registers on paths within 0.15 ns of the
+       worst slack keep buf_8 leaves. Trunk buffers are held to 50 ps, so
+       that the ungated tree keeps its insertion delay against the gated
+       branches.
+     - ``flow/cts.tcl`` (clock buffer sizes); clock report at the slow
+       corner; worst paths at clock tree synthesis, global route and
+       sign-off
+   * - P4
+     - Once the power goal is in the limits, a sign-off of a release 1.0 or
+       1.1 checkout fails the lock and the goal, so a late fix to those
+       releases, such as the I/O revision that still waits for approval,
+       cannot be signed off from its tag.
+     - minor
+     - The tags stay buildable, and any late fix goes out in release 1.2 or
+       later.
+     - README and ``doc/releases.rst``

@@ -335,10 +335,11 @@ proc split_clock_nets {leaf_span branch_span group_span} {
 }
 
 # CLOCK TREE
-# Liberty's fanout limit of 8 binds the tree as well, so leaf clusters hold at most eight sinks.
+# Liberty's fanout limit of 8 binds the tree as well, so leaf clusters hold at most eight sinks. The builder's dummy
+# loads only even out branches of the buf_16 that the sizing below replaces, and took 2.7 mW in release 1.1.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -apply_ndr none
+  -distance_between_buffers 200 -apply_ndr none -dont_use_dummy_load
 rebuild_gated_trees 800.0 400.0
 split_clock_nets 600.0 300.0 200.0
 set_propagated_clock [all_clocks]
@@ -359,6 +360,108 @@ while {$net ne $port_net && [llength [$net getITerms]] == 1} {
   incr removed
 }
 puts "CTS sram_root_moved_to_port tree_buffers_removed $removed"
+estimate_parasitics -placement
+
+# CLOCK BUFFER SIZES
+# The builder, the gated-tree rebuild and the splitter insert buf_16 everywhere. Each buffer is resized from the leaves
+# up, so that a parent sees its children's new input pins, to the smallest size that holds its output slew at the slow
+# corner (60 ps input slew, slow Liberty). A leaf may reach 90 ps: buf_4 up to 41 fF, buf_8 up to 90 fF. A buf_2 on a
+# full leaf gives 141 ps and costs a flop 50 ps of clock-to-Q, so buf_4 is the smallest. Trunk buffers are held to
+# 50 ps (buf_8 up to 36 fF, else buf_16), since every register of the ungated tree sits below about a dozen of them and
+# a slower trunk moves that tree late against the gated branches. The builder's delay buffers and the SRAM tree keep
+# their cells.
+proc clock_buffers {block} {
+  set order {}
+  set queue {}
+  foreach clock {clk_dsp clk_reg} {
+    lappend queue [[$block findBTerm $clock] getNet]
+  }
+  for {set next 0} {$next < [llength $queue]} {incr next} {
+    foreach iterm [[lindex $queue $next] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[$inst getName] eq "clkbuf_sram_root" || ![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $name]} continue
+      if {[string match sg13g2_buf_* $name] && ![string match delaybuf_* [$inst getName]]} {
+        lappend order $inst
+      }
+      set output [[$inst findITerm [expr {[string match *gcp* $name] ? "GCLK" : [string match *inv* $name] ? "Y" : "X"}]] getNet]
+      if {$output ne "NULL"} {
+        lappend queue $output
+      }
+    }
+  }
+  return [lreverse $order]
+}
+
+proc leaf_registers {buffer} {
+  set registers {}
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [$master getName]]} {
+      lappend registers [[$iterm getInst] getName]
+    }
+  }
+  return $registers
+}
+
+# Resizing a load drops the estimate of its net, so the wire capacitances are read before any change.
+proc size_clock_buffers {block critical} {
+  set scene [sta::find_scene slow]
+  set buffers {}
+  foreach buffer [clock_buffers $block] {
+    if {[[$buffer findITerm X] getNet] eq "NULL"} continue
+    set net [sta::find_net [[[$buffer findITerm X] getNet] getName]]
+    lappend buffers [list $buffer $net [$net wire_capacitance $scene max]]
+  }
+  set sizes {}
+  foreach entry $buffers {
+    lassign $entry buffer net wire
+    set load [expr {1e15 * ($wire + [$net pin_capacitance $scene max])}]
+    set registers [leaf_registers $buffer]
+    if {![llength $registers]} {
+      set cell [expr {$load <= 36.0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+    } else {
+      set cell [expr {$load <= 41.0 ? "sg13g2_buf_4" : $load <= 90.0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+    }
+    if {$cell eq "sg13g2_buf_4"} {
+      foreach register $registers {
+        if {[dict exists $critical $register]} {
+          set cell sg13g2_buf_8
+          break
+        }
+      }
+    }
+    if {$cell ne [[$buffer getMaster] getName]} {
+      replace_cell [sta::find_instance [$buffer getName]] $cell
+    }
+    dict incr sizes $cell
+  }
+  puts "CTS clock_buffer_sizes $sizes"
+}
+
+# Registers that launch or capture a path within 0.15 ns of the worst setup slack keep leaves of buf_8 or larger.
+proc critical_registers {block margin} {
+  set worst [sta::worst_slack_scene [sta::find_scene slow] max]
+  set critical {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    foreach pin {Q D} {
+      set slack [get_property [get_pins "[$inst getName]/$pin"] slack_max]
+      if {$slack ne "INF" && $slack < 1e9 * $worst + $margin} {
+        dict set critical [$inst getName] 1
+        break
+      }
+    }
+  }
+  puts "CTS worst_setup_slack_ns [format %.3f [expr {1e9 * $worst}]] critical_registers [dict size $critical]"
+  return $critical
+}
+
+size_clock_buffers $block {}
+estimate_parasitics -placement
+size_clock_buffers $block [critical_registers $block 0.15]
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
