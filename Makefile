@@ -296,6 +296,16 @@ ci-base:
 ci-lanes2:
 	signoff run signoff/ttdbf_lanes2.toml --only lock,design,bench,mutants --out build/signoff/ci_lanes2
 	$(MAKE) lanes2-early
+	$(MAKE) mutant-proofs mutant-proofs-fault
+
+# MUTANT SURVIVORS
+# Each survivor of the mutation check is proven equal to the design at its unit's ports from reset. The fault run holds
+# mutants that the bench catches and survivors with a rule of the proof taken away, and each must come out not proven.
+.PHONY: mutant-proofs mutant-proofs-fault
+mutant-proofs:
+	scripts/mutant_proofs.sh
+mutant-proofs-fault:
+	scripts/mutant_proofs.sh --fault; test $$? -eq 1
 
 # FULL SIGN-OFF
 # Every level, each with the sign-off command and the project's own checks: the base, its I/O revision and the two-lane

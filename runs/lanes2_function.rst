@@ -157,8 +157,11 @@ both testbenches, and each mutant applied by hand passed them all:
   waits for the FFT. The probes counted no extra write that changed waiting
   data.
 
-They stay listed as survivors: the command's own analysis did not set them
-aside within its time.
+The command's own analysis did not set them aside within its time, so its
+mutant list still shows them as survivors. Each of the seven (these five and
+the base's two) is now proven equal to the design at its unit's ports from
+reset, by ``make mutant-proofs`` with a fault run that CI holds
+(``runs/mutant_proofs.rst``).
 
 Four-state simulation
 ---------------------
