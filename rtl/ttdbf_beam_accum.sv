@@ -268,26 +268,40 @@ module ttdbf_beam_accum
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch) begin
-      read_real <= retire_real;
-      read_imag <= retire_imag;
-      read_beam <= retire_beam;
-      read_first <= read_index == 4'd0;
-    end
+  logic fetch_clock;
+
+  ttdbf_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clock)
+  );
+
+  always_ff @(posedge fetch_clock) begin
+    read_real <= retire_real;
+    read_imag <= retire_imag;
+    read_beam <= retire_beam;
+    read_first <= read_index == 4'd0;
   end
 
   // Rounding and clamp to 20 bits
   assign rounded_real = round_clamp(read_real);
   assign rounded_imag = round_clamp(read_imag);
 
-  always_ff @(posedge clk) begin
-    if (advance && read_valid) begin
-      inv_real <= rounded_real;
-      inv_imag <= rounded_imag;
-      inv_beam <= read_beam;
-      inv_first <= read_first;
-    end
+  logic output_clock;
+
+  ttdbf_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (advance && read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    inv_real <= rounded_real;
+    inv_imag <= rounded_imag;
+    inv_beam <= read_beam;
+    inv_first <= read_first;
   end
 
   // SAT(R(value, 1), 20). The limits are compared on the value itself, so the clamp does not wait for the increment:

@@ -2,6 +2,7 @@
 module ttdbf_elem_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [31:0] s_elem_tdata,
   input  logic [2:0]  s_elem_tid,
@@ -135,11 +136,18 @@ module ttdbf_elem_in (
       write_enable <= '0;
   end
 
-  always_ff @(posedge clk) begin
-    if (store) begin
-      write_address <= begin_run ? 9'd0 : sample_time;
-      write_data <= beat_data;
-    end
+  logic store_clock;
+
+  ttdbf_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (store),
+    .test_enable (scan_en),
+    .gated_clk   (store_clock)
+  );
+
+  always_ff @(posedge store_clock) begin
+    write_address <= begin_run ? 9'd0 : sample_time;
+    write_data <= beat_data;
   end
 
 endmodule

@@ -7,6 +7,7 @@ module ttdbf_fft16
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
 
   input  logic [LANES-1:0]                 fwd_valid,
   output logic [LANES-1:0]                 fwd_ready,
@@ -182,9 +183,22 @@ module ttdbf_fft16
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (transfer && point_count == 4'd0)
-      tag_queue[tag_write] <= select_tags;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_tag_entry
+    logic                tag_clock;
+    logic [TAG_BITS-1:0] tags;
+
+    ttdbf_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (transfer && point_count == 4'd0 && tag_write == 1'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock) begin
+      tags <= select_tags;
+    end
+
+    assign tag_queue[entry] = tags;
   end
 
   // INPUT REGISTER
@@ -418,9 +432,17 @@ module ttdbf_fft16
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_start)
-      output_tags <= tag_queue[tag_read];
+  logic output_clock;
+
+  ttdbf_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_start),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    output_tags <= tag_queue[tag_read];
   end
 
   assign {bin_bank, bin_beam, bin_carrier, bin_step, bin_first, bin_last} = output_tags[TAG_BITS-2:0];

@@ -152,32 +152,61 @@ module ttdbf_lane
   end
 
   always_ff @(posedge clk) begin
-    if (job_grant) begin
-      fetch_beam <= job_beam;
-      fetch_page <= job_page;
-      fetch_parity <= job_frame[0];
-      fetch_bank <= job_bank;
-      fetch_window <= $signed({1'b0, !job_early, job_frame}) - 8'sd7;
-    end
     if (fetch_state == FETCH_IDLE && fetch_job_valid && !next_valid)
       table_address <= {fetch_page, fetch_beam, fetch_element};
-    if (fetch_state == FETCH_WAIT && table_valid) begin
-      entry_delay <= table_data[8:0];
-      entry_carrier <= table_data[31:16];
-      entry_step <= table_data[47:32];
-    end
-    if (fetch_state == FETCH_SETUP) begin
-      next_start <= $signed({fetch_window, 3'b000}) - $signed({2'b00, used_delay});
-      next_element <= fetch_element;
-      next_page <= fetch_page;
-      next_parity <= fetch_parity;
-      next_tags.bank <= fetch_bank;
-      next_tags.beam <= fetch_beam;
-      next_tags.carrier <= entry_carrier;
-      next_tags.step <= entry_step;
-      next_tags.first <= fetch_pair == 3'd0;
-      next_tags.last <= fetch_pair == 3'd7;
-    end
+  end
+
+  // Job, table entry and next pair, each on its own clock gate
+  logic job_clock;
+  logic table_clock;
+  logic next_clock;
+
+  ttdbf_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (job_grant),
+    .test_enable (scan_en),
+    .gated_clk   (job_clock)
+  );
+
+  always_ff @(posedge job_clock) begin
+    fetch_beam <= job_beam;
+    fetch_page <= job_page;
+    fetch_parity <= job_frame[0];
+    fetch_bank <= job_bank;
+    fetch_window <= $signed({1'b0, !job_early, job_frame}) - 8'sd7;
+  end
+
+  ttdbf_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (fetch_state == FETCH_WAIT && table_valid),
+    .test_enable (scan_en),
+    .gated_clk   (table_clock)
+  );
+
+  always_ff @(posedge table_clock) begin
+    entry_delay <= table_data[8:0];
+    entry_carrier <= table_data[31:16];
+    entry_step <= table_data[47:32];
+  end
+
+  ttdbf_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (fetch_state == FETCH_SETUP),
+    .test_enable (scan_en),
+    .gated_clk   (next_clock)
+  );
+
+  always_ff @(posedge next_clock) begin
+    next_start <= $signed({fetch_window, 3'b000}) - $signed({2'b00, used_delay});
+    next_element <= fetch_element;
+    next_page <= fetch_page;
+    next_parity <= fetch_parity;
+    next_tags.bank <= fetch_bank;
+    next_tags.beam <= fetch_beam;
+    next_tags.carrier <= entry_carrier;
+    next_tags.step <= entry_step;
+    next_tags.first <= fetch_pair == 3'd0;
+    next_tags.last <= fetch_pair == 3'd7;
   end
 
   assign job_request = !fetch_job_valid & !next_valid & (!read_request | pair_last);
@@ -214,15 +243,28 @@ module ttdbf_lane
       read_address <= next_start[8:0];
       read_zero <= next_start[10];
       read_element <= next_element;
-      pair_start <= next_start;
-      pair_last <= next_tags.last;
-      pair_page <= next_page;
-      pair_parity <= next_parity;
     end
     if (fire && read_index == 6'd63 && pair_last) begin
       done_page <= pair_page;
       done_parity <= pair_parity;
     end
+  end
+
+  // read_element stays on the free clock, because it starts the request path to the delay lines.
+  logic pair_clock;
+
+  ttdbf_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_begin),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clock)
+  );
+
+  always_ff @(posedge pair_clock) begin
+    pair_start <= next_start;
+    pair_last <= next_tags.last;
+    pair_page <= next_page;
+    pair_parity <= next_parity;
   end
 
   // READ PIPELINE
@@ -432,14 +474,24 @@ module ttdbf_lane
   always_ff @(posedge clk) begin
     if (transfer || burst_begin)
       {fwd_imag, fwd_real} <= branch_sum[{source_half, source_index}];
-    if (burst_begin) begin
-      fwd_bank <= half_tags[source_half].bank;
-      fwd_beam <= half_tags[source_half].beam;
-      fwd_carrier <= half_tags[source_half].carrier;
-      fwd_step <= half_tags[source_half].step;
-      fwd_first <= half_tags[source_half].first;
-      fwd_last <= half_tags[source_half].last;
-    end
+  end
+
+  logic burst_clock;
+
+  ttdbf_clock_gate u_burst_gate (
+    .clk         (clk),
+    .enable      (burst_begin),
+    .test_enable (scan_en),
+    .gated_clk   (burst_clock)
+  );
+
+  always_ff @(posedge burst_clock) begin
+    fwd_bank <= half_tags[source_half].bank;
+    fwd_beam <= half_tags[source_half].beam;
+    fwd_carrier <= half_tags[source_half].carrier;
+    fwd_step <= half_tags[source_half].step;
+    fwd_first <= half_tags[source_half].first;
+    fwd_last <= half_tags[source_half].last;
   end
 
 endmodule

@@ -4,6 +4,7 @@ module ttdbf_reg_port
 (
   input  logic        clk_reg,
   input  logic        rst_reg_n,
+  input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [8:0]  reg_addr,
@@ -114,15 +115,32 @@ module ttdbf_reg_port
   logic        hold_page;        // CTRL.PAGE when the access started
   logic [15:0] table_holding;    // high word of the next table write
 
-  always_ff @(posedge clk_reg) begin
-    if (bridge_start) begin
-      hold_write <= host_write;
-      hold_address <= host_address[7:0];
-      hold_data <= host_data;
-      hold_page <= ctrl_page;
-    end
-    if (local_access && host_write && is_table)
-      table_holding <= host_data[15:0];
+  logic hold_clock;
+  logic holding_clock;
+
+  ttdbf_clock_gate u_hold_gate (
+    .clk         (clk_reg),
+    .enable      (bridge_start),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    hold_write <= host_write;
+    hold_address <= host_address[7:0];
+    hold_data <= host_data;
+    hold_page <= ctrl_page;
+  end
+
+  ttdbf_clock_gate u_holding_gate (
+    .clk         (clk_reg),
+    .enable      (local_access && host_write && is_table),
+    .test_enable (scan_en),
+    .gated_clk   (holding_clock)
+  );
+
+  always_ff @(posedge holding_clock) begin
+    table_holding <= host_data[15:0];
   end
 
   // CONTROL AND STATUS
@@ -321,8 +339,19 @@ module ttdbf_reg_port
   always_ff @(posedge clk_dsp) begin
     if (checking && settled)
       return_reject <= rejected;
-    if (accessing && table_done)
-      return_data <= access_word ? {16'h0000, table_read_data[47:32]} : table_read_data[31:0];
+  end
+
+  logic return_clock;
+
+  ttdbf_clock_gate u_return_gate (
+    .clk         (clk_dsp),
+    .enable      (accessing && table_done),
+    .test_enable (scan_en),
+    .gated_clk   (return_clock)
+  );
+
+  always_ff @(posedge return_clock) begin
+    return_data <= access_word ? {16'h0000, table_read_data[47:32]} : table_read_data[31:0];
   end
 
   assign table_write = hold_write;

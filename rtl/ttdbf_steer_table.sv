@@ -4,6 +4,7 @@ module ttdbf_steer_table
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   input  logic [READ_LANES-1:0]      lane_request,
   input  logic [READ_LANES-1:0][6:0] lane_address,
@@ -71,12 +72,22 @@ module ttdbf_steer_table
     end
   end
 
+  logic port_clock;
+
+  ttdbf_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (table_request),
+    .test_enable (scan_en),
+    .gated_clk   (port_clock)
+  );
+
+  always_ff @(posedge port_clock) begin
+    port_write <= table_write;
+    port_address <= table_address;
+    sram_write_data <= table_write_data;
+  end
+
   always_ff @(posedge clk) begin
-    if (table_request) begin
-      port_write <= table_write;
-      port_address <= table_address;
-      sram_write_data <= table_write_data;
-    end
     if (serve_lane)
       sram_address <= lane_chosen_address;
     else if (serve_port)

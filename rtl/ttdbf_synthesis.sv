@@ -92,8 +92,6 @@ module ttdbf_synthesis
       step <= 6'd0;
       slot_release <= 1'b0;
       history_written <= 8'd0;
-      for (int beam = 0; beam < 8; beam++)
-        history_base[beam] <= 3'd0;
     end else begin
       even_cycle <= !even_cycle;
       slot_release <= frame_end;
@@ -106,11 +104,28 @@ module ttdbf_synthesis
       if (frame_end) begin
         slot_full[read_slot] <= 1'b0;
         read_slot <= !read_slot;
-        history_base[frame_beam] <= frame_base + 3'd1;
         history_written[frame_beam] <= 1'b1;
       end
       if (stopped)
         history_written <= 8'd0;
+    end
+  end
+
+  logic base_clock;
+
+  ttdbf_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (frame_end),
+    .test_enable (scan_en),
+    .gated_clk   (base_clock)
+  );
+
+  always_ff @(posedge base_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int beam = 0; beam < 8; beam++)
+        history_base[beam] <= 3'd0;
+    end else begin
+      history_base[frame_beam] <= frame_base + 3'd1;
     end
   end
 
@@ -210,9 +225,17 @@ module ttdbf_synthesis
   assign sum_real = 22'(product_real >>> 15) + 22'(stored_real) + 22'(product_real[14]);
   assign sum_imag = 22'(product_imag >>> 15) + 22'(stored_imag) + 22'(product_imag[14]);
 
-  always_ff @(posedge clk) begin
-    if (step_valid[2])
-      result_word <= {saturate(sum_imag), saturate(sum_real)};
+  logic result_clock;
+
+  ttdbf_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (step_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    result_word <= {saturate(sum_imag), saturate(sum_real)};
   end
 
   // OUTPUT QUEUE
@@ -241,16 +264,37 @@ module ttdbf_synthesis
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      if (push && push_position == 2'(entry)) begin
-        queue_data[entry] <= result_word;
-        queue_beam[entry] <= step_address[3][8:6];
-      end else if (pop && entry < QUEUE_DEPTH - 1) begin
-        queue_data[entry] <= queue_data[entry+1];
-        queue_beam[entry] <= queue_beam[entry+1];
+  // Each entry has its own clock gate
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    localparam bit SHIFTS = entry < QUEUE_DEPTH - 1;   // the last entry takes only pushes
+    localparam int ABOVE = SHIFTS ? entry + 1 : entry;
+
+    logic        take;
+    logic        entry_clock;
+    logic [31:0] data;
+    logic [2:0]  beam;
+
+    assign take = push && push_position == 2'(entry);
+
+    ttdbf_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (take || (pop && SHIFTS)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (take) begin
+        data <= result_word;
+        beam <= step_address[3][8:6];
+      end else begin
+        data <= queue_data[ABOVE];
+        beam <= queue_beam[ABOVE];
       end
     end
+
+    assign queue_data[entry] = data;
+    assign queue_beam[entry] = beam;
   end
 
   assign out_data = queue_data[0];

@@ -68,7 +68,7 @@ unit_multiclock() {
 
 unit_flops() {
   case $1 in
-    lane|lane_table) echo --enable-flops ;;
+    lane|lane_table|fft|reg_port) echo --enable-flops ;;
   esac
 }
 

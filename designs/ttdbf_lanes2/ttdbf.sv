@@ -93,6 +93,7 @@ module ttdbf
   ttdbf_reg_port u_reg_port (
     .clk_reg          (clk_reg),
     .rst_reg_n        (rst_reg_sync_n),
+    .scan_en          (scan_en),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
@@ -132,6 +133,7 @@ module ttdbf
   ttdbf_elem_in u_elem_in (
     .clk             (clk_dsp),
     .rst_n           (rst_dsp_sync_n),
+    .scan_en         (scan_en),
     .s_elem_tdata    (s_elem_tdata),
     .s_elem_tid      (s_elem_tid),
     .s_elem_tvalid   (s_elem_tvalid),
@@ -280,6 +282,7 @@ module ttdbf
   ttdbf_steer_table u_steer_table (
     .clk              (clk_dsp),
     .rst_n            (rst_table_n),
+    .scan_en          (scan_en),
     .lane_request     (lane_table_request),
     .lane_address     (lane_table_address),
     .lane_valid       (lane_table_valid),
@@ -317,6 +320,7 @@ module ttdbf
   ttdbf_fft16 u_fft (
     .clk          (clk_dsp),
     .rst_n        (rst_dsp_sync_n),
+    .scan_en      (scan_en),
     .fwd_valid    (fwd_valid),
     .fwd_ready    (fwd_ready),
     .fwd_real     (fwd_real),

@@ -78,9 +78,22 @@ module ttdbf_beam_accum
       add_last <= rot_last;
       add_real <= signed'(rot_real);
       add_imag <= signed'(rot_imag);
-      add_old_real <= old_real;
-      add_old_imag <= old_imag;
     end
+  end
+
+  // Only the old sums are gated. The new sums load in more than a third of the cycles, and the tags stay with them.
+  logic old_clock;
+
+  ttdbf_clock_gate u_old_gate (
+    .clk         (clk),
+    .enable      (rot_valid),
+    .test_enable (scan_en),
+    .gated_clk   (old_clock)
+  );
+
+  always_ff @(posedge old_clock) begin
+    add_old_real <= old_real;
+    add_old_imag <= old_imag;
   end
 
   always_ff @(posedge clk) begin
@@ -236,18 +249,34 @@ module ttdbf_beam_accum
     end
   end
 
+  logic fetch_clock;
+
+  ttdbf_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clock)
+  );
+
+  // The imaginary copies move only on a fetch (retire_done is one), so they take the fetch gate. The real copies
+  // launch too close to the worst path to be gated.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_read_index
     always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+      if (!rst_n)
         read_index_real[bank] <= 4'd0;
-        read_index_imag[bank] <= 4'd0;
-      end else if (retire_done) begin
+      else if (retire_done)
         read_index_real[bank] <= 4'd0;
-        read_index_imag[bank] <= 4'd0;
-      end else if (fetch) begin
+      else if (fetch)
         read_index_real[bank] <= read_index_real[bank] + 4'd1;
+    end
+
+    always_ff @(posedge fetch_clock or negedge rst_n) begin
+      if (!rst_n)
+        read_index_imag[bank] <= 4'd0;
+      else if (retire_done)
+        read_index_imag[bank] <= 4'd0;
+      else
         read_index_imag[bank] <= read_index_imag[bank] + 4'd1;
-      end
     end
   end
 
@@ -296,26 +325,31 @@ module ttdbf_beam_accum
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch) begin
-      read_real <= retire_real;
-      read_imag <= retire_imag;
-      read_beam <= retire_beam;
-      read_first <= read_index == 4'd0;
-    end
+  always_ff @(posedge fetch_clock) begin
+    read_real <= retire_real;
+    read_imag <= retire_imag;
+    read_beam <= retire_beam;
+    read_first <= read_index == 4'd0;
   end
 
   // Rounding and clamp to 20 bits
   assign rounded_real = round_clamp(read_real);
   assign rounded_imag = round_clamp(read_imag);
 
-  always_ff @(posedge clk) begin
-    if (advance && read_valid) begin
-      inv_real <= rounded_real;
-      inv_imag <= rounded_imag;
-      inv_beam <= read_beam;
-      inv_first <= read_first;
-    end
+  logic output_clock;
+
+  ttdbf_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (advance && read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    inv_real <= rounded_real;
+    inv_imag <= rounded_imag;
+    inv_beam <= read_beam;
+    inv_first <= read_first;
   end
 
   // SAT(R(value, 1), 20). The limits are compared on the value itself, so the clamp does not wait for the increment:

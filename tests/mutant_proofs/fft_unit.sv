@@ -58,6 +58,7 @@ module fft_unit
   ttdbf_fft16 u_fft (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .fwd_valid    (fwd_valid),
     .fwd_ready    (fwd_ready),
     .fwd_real     (fwd_real),

@@ -120,6 +120,7 @@ module lane_table_unit
   ttdbf_steer_table u_steer_table (
     .clk              (clk),
     .rst_n            (rst_table_n),
+    .scan_en          (1'b0),
     .lane_request     (lane_table_request),
     .lane_address     (lane_table_address),
     .lane_valid       (lane_table_valid),

@@ -83,6 +83,8 @@ GATE = re.compile(
     r"\.test_enable\s*\((?P<test>[^()]*)\),\s*"
     r"\.gated_clk\s*\((?P<gated>\w+)\)\s*\);\n")
 
+GATED_FILES = {"ttdbf_lane.sv": 7, "ttdbf_fft16.sv": 2, "ttdbf_steer_table.sv": 1, "ttdbf_reg_port.sv": 3}
+
 
 def patch(path, old, new):
     text = path.read_text()
@@ -130,8 +132,9 @@ def main():
         for name, old, new in MUTANTS[args.mutant]:
             patch(out / name, old, new)
     if args.enable_flops:
-        if enable_flops(out / "ttdbf_lane.sv") != 2:
-            sys.exit("mutate: ttdbf_lane.sv: expected 2 clock gates")
+        for name, count in GATED_FILES.items():
+            if enable_flops(out / name) != count:
+                sys.exit(f"mutate: {name}: expected {count} clock gates")
 
 
 if __name__ == "__main__":

@@ -66,6 +66,7 @@ module reg_port_unit #(
   ttdbf_reg_port u_reg_port (
     .clk_reg          (clk_reg),
     .rst_reg_n        (rst_reg_sync_n),
+    .scan_en          (1'b0),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
