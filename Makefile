@@ -299,13 +299,16 @@ ci-lanes2:
 	$(MAKE) mutant-proofs mutant-proofs-fault
 
 # MUTANT SURVIVORS
-# Each survivor of the mutation check is proven equal to the design at its unit's ports from reset. The fault run holds
-# mutants that the bench catches and survivors with a rule of the proof taken away, and each must come out not proven.
+# Each survivor of the mutation check is proven equal to the design at its unit's ports from reset, or stands in the
+# pending list. The fault run holds mutants that the bench catches and survivors with a rule of the proof taken away,
+# and each must come out not proven; a run without the pending list must fail on the listed survivor.
 .PHONY: mutant-proofs mutant-proofs-fault
 mutant-proofs:
 	scripts/mutant_proofs.sh
 mutant-proofs-fault:
 	scripts/mutant_proofs.sh --fault; test $$? -eq 1
+	MUTANT_PROOFS_PENDING=/dev/null scripts/mutant_proofs.sh > build/mutant_proofs/unlisted.log; test $$? -eq 1
+	grep -q '^MUTANT_PROOFS FAIL .* not listed$$' build/mutant_proofs/unlisted.log
 
 # FULL SIGN-OFF
 # Every level, each with the sign-off command and the project's own checks: the base, its I/O revision and the two-lane

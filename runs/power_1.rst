@@ -265,13 +265,32 @@ Group                                            Bits  Power (mW)  Load   Launch
   base's candidates is 0.11 to 0.18 ns (``read_imag`` 0.113, ``add_*`` 0.124,
   ``inv_real`` 0.134 ns), so gating them needs hold repair on the scan chain.
 
-Release 1.2 builds none of these gates. The clock tree sized to its loads
-is priced at about 20 mW in the base and 21 mW in the derivative, which
-meets both goals with room, and the gates would add about 4.2 and 5.6 mW on
-top. Each gated group is an RTL change to a frozen design in one of eight
-units (and the derivative's own copies), with its hold repair at the scan
-inputs, and each would reopen the function checks. The candidates stay
-listed as open, for a release of their own.
+Release 1.2 gates the groups marked ``gate``, with these changes (commit
+``879715f``). Each gate is a ``ttdbf_clock_gate`` with ``scan_en`` on its test
+enable, in the module of its registers, and registers of under 16 bits that
+load on the same enable share it:
+
+* The base's ``add_old_real``, ``add_old_imag``, ``add_real`` and
+  ``add_imag`` stay on the free clock. The I/O revision inherits the base's
+  tree, and there ``add_imag`` launches +0.683 ns against a worst slack of
+  +0.210 ns. The derivative's own accumulator gates ``add_old_real`` and
+  ``add_old_imag`` (``u_old_gate``).
+* ``port_table_write_data`` is two registers with their own enables, so it
+  has two gates (``u_hold_gate`` on ``bridge_start`` and ``u_holding_gate``).
+* ``next_start``, ``pair_start``, ``entry_delay`` and ``fetch_window`` are in
+  the base's table only below 16 bits, and launch 4.9 to 7.0 ns above the
+  worst slack in the base and the I/O revision. They share their lane's
+  gates in both levels.
+* Left free as well: ``fwd_real`` and ``fwd_imag``, which load in 25.7% of
+  the base's cycles and capture the derivative's worst path, and the lane's
+  ``read_element``, which starts the delay-line request path 0.576 ns above
+  the derivative's worst slack.
+
+The base has 118 gates after this and the derivative 190 (98 and 164
+before), for the same 8,441 and 12,076 registers. The held benches pass on
+the new RTL, with 99.5% of lines and 98.4% of branches covered in both
+levels, and the mutant bars are met (29 of 30 and 17 of 20 in the base, 28
+of 30 and 16 of 20 in the derivative).
 
 Outside the rule
 ----------------

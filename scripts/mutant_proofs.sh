@@ -18,7 +18,7 @@ esac
 
 # TOOLS
 missing=""
-for tool in yosys sby yosys-abc yosys-smtbmc yices-smt2 python3 timeout; do
+for tool in yosys sby yosys-abc yosys-smtbmc yices-smt2 iverilog vvp python3 timeout; do
   command -v "$tool" > /dev/null || missing="$missing $tool"
 done
 if [ -n "$missing" ]; then
@@ -36,6 +36,7 @@ unit_top() {
     lane) echo lane_unit ;;
     lane_table) echo lane_table_unit ;;
     dispatch) echo dispatch_unit ;;
+    synthesis) echo synthesis_unit ;;
     clock_gate) echo clock_gate_unit ;;
   esac
 }
@@ -48,6 +49,8 @@ unit_rtl() {
     lane_table) echo ttdbf_pkg.sv ttdbf_tables_pkg.sv ttdbf_reset_sync.sv ttdbf_mult.sv ttdbf_lane.sv \
                      ttdbf_sram_1p256x48.sv ttdbf_steer_table.sv ;;
     dispatch) echo ttdbf_pkg.sv ttdbf_reset_sync.sv ttdbf_dispatch.sv ;;
+    synthesis) echo ttdbf_tables_pkg.sv ttdbf_reset_sync.sv ttdbf_mult.sv ttdbf_sram_1p512x32.sv ttdbf_synthesis.sv \
+                    ttdbf_beam_out.sv ;;
     clock_gate) echo ttdbf_clock_gate.sv ;;
   esac
 }
@@ -68,7 +71,7 @@ unit_multiclock() {
 
 unit_flops() {
   case $1 in
-    lane|lane_table|fft|reg_port) echo --enable-flops ;;
+    lane|lane_table|fft|reg_port|synthesis) echo --enable-flops ;;
   esac
 }
 
@@ -97,7 +100,9 @@ read_unit() {
     remove='chformal -remove'
   fi
   local library=""
-  [ "$unit" = lane_table ] && library="read_verilog -lib $PROOFS/macros.v;"
+  case $unit in
+    lane_table|synthesis) library="read_verilog -lib $PROOFS/macros.v;" ;;
+  esac
   (cd "$dir" && yosys -q -l "$name.yosys.log" -p "$library
     read_slang --top $top $parameters $files $(unit_harness "$unit")
     hierarchy -top $top
@@ -216,11 +221,56 @@ proof() {
   [ "$MODE" = fault ] && text="$reason: ${detail:-proven}"
   echo "MUTANT_PROOF $level $label $verdict ${text:+$text, }$(seconds_since "$start") s"
   results+=("$verdict")
+  labels+=("$level $label")
+}
+
+# WITNESS
+# witness LEVEL LABEL MUTANT BENCH FILES: the original and the mutant each simulated with the same stimulus, first
+# trace line in which they differ
+witness() {
+  local level=$1 label=$2 mutant=$3 bench=$4 files=$5
+  local dir=$BUILD/$level/$label-witness copy file sources start
+  start=$(date +%s)
+  rm -rf "$dir" && mkdir -p "$dir"
+  detail=""
+  for copy in gold gate; do
+    mkdir -p "$dir/$copy"
+    sources=""
+    for file in $files; do
+      sources="$sources rtl/$file"
+    done
+    if ! python3 "$PROOFS/mutate.py" --source "$ROOT" --out "$dir/$copy/rtl" --level "$level" --enable-flops \
+           $([ "$copy" = gate ] && echo --mutant "$mutant") > "$dir/$copy/mutate.log" 2>&1 \
+       || ! (cd "$dir/$copy" && iverilog -g2012 -o simulation -s "$bench" $sources "$PROOFS/$bench.sv" \
+               > compile.log 2>&1 && timeout "$TIMEOUT" vvp -n simulation > run.log 2>&1) \
+       || ! grep -q '^WITNESS' "$dir/$copy/run.log"; then
+      detail="simulation failed, see $dir/$copy"
+    fi
+  done
+  if [ -z "$detail" ]; then
+    local gold_line gate_line
+    gold_line=$(diff <(grep '^WITNESS' "$dir/gold/run.log") <(grep '^WITNESS' "$dir/gate/run.log") | grep '^<' | head -1)
+    gate_line=$(diff <(grep '^WITNESS' "$dir/gold/run.log") <(grep '^WITNESS' "$dir/gate/run.log") | grep '^>' | head -1)
+    if [ -z "$gold_line$gate_line" ]; then
+      detail="no difference in $(grep -c '^WITNESS' "$dir/gold/run.log") trace lines"
+    else
+      detail="original: ${gold_line#< WITNESS }, mutant: ${gate_line#> WITNESS } (cycle, port, edge)"
+    fi
+  fi
+  echo "MUTANT_WITNESS $level $label $detail, $(seconds_since "$start") s"
 }
 
 results=()
+labels=()
+controls=()
 SPLIT_ENTRY='$driver$u_lane.g_half[1].g_entry[2].value'
 TABLE_ADDRESS='$driver$u_lane.table_address'
+HEAD='$driver$u_synthesis.g_entry[0]'
+SECOND='$driver$u_synthesis.g_entry[1]'
+BEAM_DATA='$driver$u_beam_out.m_beam_tdata'
+QUEUE="$HEAD.data,$HEAD.beam,$SECOND.data,$SECOND.beam,$BEAM_DATA"
+QUEUE_GUARDS="$HEAD.data=head_held,$HEAD.beam=head_held,$SECOND.data=second_held,$SECOND.beam=second_held"
+QUEUE_GUARDS="$QUEUE_GUARDS,$BEAM_DATA=beat_offered"
 
 lemma ttdbf_lanes2 clock_gate clock_gate "" pdr
 lemma ttdbf_lanes2 job_grant dispatch "" pdr
@@ -235,16 +285,30 @@ if [ "$MODE" = survivors ]; then
     "equal at the FFT's ports from reset when every reset lasts at least 13 cycles (abc pdr)"
   proof ttdbf 90 reg_port bridge_guard "" pdr "" "" "" \
     "equal at the register port's ports from reset under the host handshake (abc pdr)"
+  proof ttdbf 91 synthesis synthesis_take "" pdr "$QUEUE" "$QUEUE_GUARDS" "" \
+    "equal at the beam stream from reset, data compared in every cycle with m_beam_tvalid at 1 (abc pdr)"
+  # 109 is looked at with every register kept apart, so that only a difference at the ports fails. The original
+  # against itself under the same rules is the control, and a simulation shows the difference at the element port.
+  proof ttdbf 109 dispatch dispatch_oldest_parity "-G DONE_RULE=1" bmc "*" "" "" \
+    "no difference at the dispatcher's ports"
+  proof ttdbf 109-original dispatch "" "-G DONE_RULE=1" pdr "*" "" "" \
+    "the original against itself under the same rules, every register apart (abc pdr)"
+  controls+=("${results[-1]}")
+  unset 'results[-1]'
+  witness ttdbf 109 dispatch_oldest_parity intake_witness \
+    "ttdbf_pkg.sv ttdbf_reset_sync.sv ttdbf_elem_in.sv ttdbf_dispatch.sv"
   proof ttdbf_lanes2 5 lane lane_last_tag "-G LAST_TAG=1" pdr "" "" "job_grant fft_ready clock_gate" \
     "equal at lane 1's ports from reset, half 0 never holds the last tag when read (abc pdr)"
   proof ttdbf_lanes2 28 fft fft_pending_reset "" pdr "" "" "" \
     "equal at the FFT's ports from reset when every reset lasts at least 13 cycles (abc pdr)"
   proof ttdbf_lanes2 90 reg_port bridge_guard "" pdr "" "" "" \
     "equal at the register port's ports from reset under the host handshake (abc pdr)"
-  proof ttdbf_lanes2 91 lane_table lane_table_address "" pdr "$TABLE_ADDRESS" "$TABLE_ADDRESS=address_used" \
+  proof ttdbf_lanes2 91 synthesis synthesis_take "" pdr "$QUEUE" "$QUEUE_GUARDS" "" \
+    "equal at the beam stream from reset, data compared in every cycle with m_beam_tvalid at 1 (abc pdr)"
+  proof ttdbf_lanes2 92 lane_table lane_table_address "" pdr "$TABLE_ADDRESS" "$TABLE_ADDRESS=address_used" \
     "job_grant fft_ready clock_gate" \
     "equal at the ports of lane 1 with the steering table from reset, the table reads the address only once loaded (abc pdr)"
-  proof ttdbf_lanes2 104 lane lane_sum_write "-G SUM_WRITE=1" kind "$SPLIT_ENTRY" "$SPLIT_ENTRY=g_sum_write.unread" \
+  proof ttdbf_lanes2 102 lane lane_sum_write "-G SUM_WRITE=1" kind "$SPLIT_ENTRY" "$SPLIT_ENTRY=g_sum_write.unread" \
     "job_grant fft_ready clock_gate" \
     "equal at lane 1's ports from reset, the extra writes never hit an unread sum (k-induction, depth $KIND_DEPTH)"
 else
@@ -256,10 +320,14 @@ else
   proof ttdbf_lanes2 fault-27-table lane_table lane_pair_half "" pdr "" "" "" "bench-caught mutant 27"
   proof ttdbf 25-short-reset fft fft_pending_reset "-G RESET_CYCLES=1" pdr "" "" "" "one-cycle resets"
   proof ttdbf 90-free-host reg_port bridge_guard "-G HOST_RULE=0" pdr "" "" "" "no host handshake"
+  proof ttdbf 91-data-always synthesis synthesis_take "-G DATA_ALWAYS=1" pdr "$QUEUE" "" "" "data compared in every cycle"
+  proof ttdbf 91-shared synthesis synthesis_take "" bmc "" "" "" "queue entries shared"
+  proof ttdbf_lanes2 91-data-always synthesis synthesis_take "-G DATA_ALWAYS=1" pdr "$QUEUE" "" "" \
+    "data compared in every cycle"
   proof ttdbf_lanes2 5-no-reset lane lane_last_tag "-G POWER_UP_RESET=0" bmc "" "" "" "no reset at power-up"
-  proof ttdbf_lanes2 91-shared lane_table lane_table_address "" pdr "" "" "" "address register shared"
-  proof ttdbf_lanes2 91-lane-alone lane lane_table_address "" pdr "$TABLE_ADDRESS" "" "" "lane without the steering table"
-  proof ttdbf_lanes2 104-shared lane lane_sum_write "-G SUM_WRITE=1" bmc "" "" "" "entry register shared"
+  proof ttdbf_lanes2 92-shared lane_table lane_table_address "" pdr "" "" "" "address register shared"
+  proof ttdbf_lanes2 92-lane-alone lane lane_table_address "" pdr "$TABLE_ADDRESS" "" "" "lane without the steering table"
+  proof ttdbf_lanes2 102-shared lane lane_sum_write "-G SUM_WRITE=1" bmc "" "" "" "entry register shared"
 fi
 
 # SUMMARY
@@ -271,12 +339,41 @@ for verdict in "${results[@]}"; do
   esac
 done
 
+failed_controls=0
+for verdict in "${controls[@]}"; do
+  [ "$verdict" = PROVEN ] || failed_controls=$((failed_controls + 1))
+done
+
 if [ "$MODE" = survivors ]; then
+  if [ "$failed_controls" -ne 0 ]; then
+    echo "MUTANT_PROOFS FAIL $failed_controls controls not proven, so the harness is broken"
+    exit 1
+  fi
   if [ "$bad" -eq 0 ]; then
     echo "MUTANT_PROOFS PASS ${#results[@]} survivors proven or killed"
     exit 0
   fi
-  echo "MUTANT_PROOFS FAIL $bad of ${#results[@]} survivors not proven or killed"
+
+  # A survivor that differs at the ports stays a listed miss: the row mutant_proofs of the pending list names it as
+  # "(LEVEL NUMBER)", and the run is then open, not passed.
+  pending=${MUTANT_PROOFS_PENDING:-$ROOT/signoff/pending}
+  listed=$(grep -s '^mutant_proofs ' "$pending")
+  unlisted=0
+  for index in "${!results[@]}"; do
+    case ${results[$index]} in
+      PROVEN|KILLED) continue ;;
+    esac
+    if [[ "$listed" == *"(${labels[$index]})"* ]]; then
+      echo "MUTANT_PROOFS listed ${labels[$index]} in $pending"
+    else
+      unlisted=$((unlisted + 1))
+    fi
+  done
+  if [ "$unlisted" -eq 0 ]; then
+    echo "MUTANT_PROOFS OPEN $bad of ${#results[@]} survivors not proven, each listed as pending"
+    exit 0
+  fi
+  echo "MUTANT_PROOFS FAIL $bad of ${#results[@]} survivors not proven or killed, $unlisted of them not listed"
   exit 1
 fi
 

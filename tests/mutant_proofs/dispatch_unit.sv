@@ -2,7 +2,8 @@
 module dispatch_unit
   import ttdbf_pkg::*;
 #(
-  parameter int RESET_CYCLES = 13
+  parameter int RESET_CYCLES = 13,
+  parameter bit DONE_RULE = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst_dsp_n,
@@ -83,6 +84,23 @@ module dispatch_unit
     .clk   (clk),
     .rst_n (rst_dsp_n)
   );
+
+  // Lanes finish only the jobs they hold
+  if (DONE_RULE) begin : g_done
+    for (genvar lane = 0; lane < READ_LANES; lane++) begin : g_lane
+      done_rule u_done_rule (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .job_request (job_request[lane]),
+        .job_grant   (job_grant[lane]),
+        .job_page    (job_page),
+        .job_parity  (job_frame[0]),
+        .reads_done  (reads_done[lane]),
+        .done_page   (done_page[lane]),
+        .done_parity (done_parity[lane])
+      );
+    end
+  end
 
   // RULE CHECKED
   for (genvar lane = 0; lane < READ_LANES; lane++) begin : g_lane

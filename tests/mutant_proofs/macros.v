@@ -1,4 +1,4 @@
-// Blackbox of the steering table macro, whose read data the proofs leave free.
+// Blackboxes of the SRAM macros, whose read data the proofs leave free.
 (* blackbox *)
 module RM_IHPSG13_1P_256x48_c2_bm_bist (
   input         A_CLK,
@@ -18,5 +18,27 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
   input  [7:0]  A_BIST_ADDR,
   input  [47:0] A_BIST_DIN,
   input  [47:0] A_BIST_BM
+);
+endmodule
+
+(* blackbox *)
+module RM_IHPSG13_1P_512x32_c2_bm_bist (
+  input         A_CLK,
+  input         A_MEN,
+  input         A_WEN,
+  input         A_REN,
+  input  [8:0]  A_ADDR,
+  input  [31:0] A_DIN,
+  input         A_DLY,
+  output [31:0] A_DOUT,
+  input  [31:0] A_BM,
+  input         A_BIST_CLK,
+  input         A_BIST_EN,
+  input         A_BIST_MEN,
+  input         A_BIST_WEN,
+  input         A_BIST_REN,
+  input  [8:0]  A_BIST_ADDR,
+  input  [31:0] A_BIST_DIN,
+  input  [31:0] A_BIST_BM
 );
 endmodule

@@ -60,6 +60,15 @@ MUTANTS = {
         "ttdbf_lane.sv",
         ".enable      (sum_write && write_half == 1'(half) && sum_branch == 4'(entry)),",
         ".enable      (((half == 1 && entry == 2) ? 1'b1 : sum_write) && write_half == 1'(half) && sum_branch == 4'(entry)),")],
+    "synthesis_take": [(
+        "ttdbf_synthesis.sv",
+        "    assign take = push && push_position == 2'(entry);\n",
+        "    assign take = (entry == 1 ? 1'b1 : push) && push_position == 2'(entry);\n")],
+    # The sign-off command inverts the next value after the if, so the parity toggles while no frame is done.
+    "dispatch_oldest_parity": [(
+        "ttdbf_dispatch.sv",
+        "      if (oldest_done)\n        oldest_parity <= !oldest_parity;\n",
+        "      oldest_parity <= !(oldest_done ? !oldest_parity : oldest_parity);\n")],
 
     # Mutants that the held testbench catches, for the fault runs
     "fft_tag_read": [(
@@ -83,7 +92,8 @@ GATE = re.compile(
     r"\.test_enable\s*\((?P<test>[^()]*)\),\s*"
     r"\.gated_clk\s*\((?P<gated>\w+)\)\s*\);\n")
 
-GATED_FILES = {"ttdbf_lane.sv": 7, "ttdbf_fft16.sv": 2, "ttdbf_steer_table.sv": 1, "ttdbf_reg_port.sv": 3}
+GATED_FILES = {"ttdbf_lane.sv": 7, "ttdbf_fft16.sv": 2, "ttdbf_steer_table.sv": 1, "ttdbf_reg_port.sv": 3,
+               "ttdbf_synthesis.sv": 4, "ttdbf_elem_in.sv": 1}
 
 
 def patch(path, old, new):
@@ -100,10 +110,28 @@ def enable_flops(path):
     gates = list(GATE.finditer(text))
     for gate in gates:
         text = text.replace(gate.group(0), "\n")
+        condition = f"({gate.group('enable')}) || ({gate.group('test')})"
         edge = f"always_ff @(posedge {gate.group('gated')}) begin"
-        if text.count(edge) != 1:
-            sys.exit(f"mutate: {path.name}: {gate.group('gated')} clocks {text.count(edge)} blocks")
-        text = text.replace(edge, f"always_ff @(posedge {gate.group('clk')}) if (({gate.group('enable')}) || ({gate.group('test')})) begin")
+        reset = re.compile(rf"always_ff @\(posedge {gate.group('gated')} or negedge (\w+)\) begin\n( *)if \(!\1\) begin\n")
+        blocks = text.count(edge) + len(reset.findall(text))
+        if blocks != 1:
+            sys.exit(f"mutate: {path.name}: {gate.group('gated')} clocks {blocks} blocks")
+        if edge in text:
+            text = text.replace(edge, f"always_ff @(posedge {gate.group('clk')}) if ({condition}) begin")
+            continue
+
+        # With an asynchronous reset only the clocked branch takes the enable
+        block = reset.search(text)
+        branch = f"\n{block.group(2)}end else begin\n"
+        split = text.find(branch, block.end())
+        if split < 0:
+            sys.exit(f"mutate: {path.name}: no clocked branch under {gate.group('gated')}")
+        text = (text[:block.start()]
+                + f"always_ff @(posedge {gate.group('clk')} or negedge {block.group(1)}) begin\n"
+                + f"{block.group(2)}if (!{block.group(1)}) begin\n"
+                + text[block.end():split]
+                + f"\n{block.group(2)}end else if ({condition}) begin\n"
+                + text[split + len(branch):])
     path.write_text(text)
     return len(gates)
 

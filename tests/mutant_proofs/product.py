@@ -55,11 +55,11 @@ def same_kind(gold, gate):
     return True
 
 
-# The mutant keeps only the registers named in PRODUCT_SEPARATE and those whose kind changed. Every other register of
-# the mutant is replaced by the original's, and the product asserts in every cycle that the mutant computes the same
-# next value for it and the same outputs. A separate register starts from the original's power-up value when the
-# original has no reset, and PRODUCT_GUARDED pairs it with a signal of the original's harness under which the two
-# must be equal. Blackboxes are shared too: their inputs are compared and their outputs are free.
+# The mutant keeps only the registers named in PRODUCT_SEPARATE, or all of them for "*", and those whose kind changed.
+# Every other register of the mutant is replaced by the original's, and the product asserts in every cycle that the
+# mutant computes the same next value for it and the same outputs. A separate register starts from the original's
+# power-up value when the original has no reset, and PRODUCT_GUARDED pairs it with a signal of the original's harness
+# under which the two must be equal. Blackboxes are shared too: their inputs are compared and their outputs are free.
 def main():
     gold_file = os.environ["PRODUCT_GOLD"]
     gate_file = os.environ["PRODUCT_GATE"]
@@ -89,7 +89,8 @@ def main():
                     sys.exit(1)
                 table[cell_key] = cell
 
-    for item in separate + list(guarded):
+    every = "*" in separate
+    for item in [item for item in separate if item != "*"] + list(guarded):
         if item not in gate_cells:
             print(f"PRODUCT register {item} not found")
             sys.exit(1)
@@ -115,7 +116,7 @@ def main():
             continue
 
         # SEPARATE REGISTERS
-        if cell_key in separate or gold is None or not same_kind(gold, gate):
+        if every or cell_key in separate or gold is None or not same_kind(gold, gate):
             kept.append(cell_key)
             if gold is not None and gold.type.str() == "$dff" and param(gold, "\\WIDTH") == param(gate, "\\WIDTH"):
                 first = module.Initstate(name("initstate"))

@@ -148,3 +148,47 @@ module ready_rule #(
   end
 
 endmodule
+
+// JOB COMPLETION
+// A lane holds at most two jobs, one being read and one being fetched, and reports their reads done once each, in
+// the order of their grants, with the page and frame parity that the grant gave.
+module done_rule (
+  input logic clk,
+  input logic rst_n,
+  input logic job_request,
+  input logic job_grant,
+  input logic job_page,
+  input logic job_parity,
+  input logic reads_done,
+  input logic done_page,
+  input logic done_parity
+);
+
+  logic [1:0] held = 2'd0;
+  logic [1:0] held_page;
+  logic [1:0] held_parity;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 2'd0;
+    end else begin
+      held <= held + 2'(job_grant) - 2'(reads_done);
+      if (reads_done) begin
+        held_page <= {1'b0, held_page[1]};
+        held_parity <= {1'b0, held_parity[1]};
+      end
+      if (job_grant) begin
+        held_page[held - 2'(reads_done)] <= job_page;
+        held_parity[held - 2'(reads_done)] <= job_parity;
+      end
+    end
+  end
+
+  always_comb begin
+    if (reads_done)
+      assume (rst_n && held != 2'd0 && done_page == held_page[0] && done_parity == held_parity[0]);
+    if (job_request)
+      assume (held == 2'd0 || (held == 2'd1 && !job_grant));
+  end
+
+endmodule
