@@ -32,6 +32,43 @@ equal to the run its notes come from: both revisions to route_8's build, the
 derivative to lanes2_route_2's (``runs/route_10.rst``). Its views and what a
 chip must change to take it are in the last section of these notes.
 
+Release 1.2 (base and I/O revision)
+-----------------------------------
+
+Release 1.2 keeps the function, ports, outline, pins, budgets, macros and
+grid, and changes the clock tree (sized to its loads) and the RTL (20 more
+clock gates). Route_12 (commit ``879715f``, ``runs/route_12.rst``) gives the
+base's figures below, from a whole sign-off, and they replace route_6's
+where the two differ. The derivative of release 1.2 is not signed off yet;
+its section below is release 1.1's.
+
+=====================================  ================  ================
+figure (base)                          release 1.1       release 1.2
+=====================================  ================  ================
+power at the workload, typical (est.)  72.2 mW           49.7 mW
+static IR drop left to the chip        2.28 mV (0.19%)   1.48 mV (0.12%)
+setup, slow corner                     +0.082 ns         +0.125 ns
+hold, fast corner                      +0.084 ns         +0.055 ns
+port register skew                     0.128 ns          0.178 ns
+=====================================  ================  ================
+
+The chip's tree must allow for the block's own insertion delay, which the
+models of route_12 give as clock tree paths from the clock pin (ns, rising
+edge, every register and SRAM clock pin):
+
+=========  ==============  ==============  ==============
+clock      slow            typical         fast
+=========  ==============  ==============  ==============
+clk_dsp    1.606 to 2.570  1.055 to 1.643  0.752 to 1.123
+clk_reg    0.857 to 0.971  0.554 to 0.627  0.387 to 0.429
+=========  ==============  ==============  ==============
+
+The upper ends are about 0.46 ns later at the slow corner than release
+1.1's, since the leaves are now buf_4 and the new gated branches end later.
+``make view-check`` found each model within 0.009 ns (slow), 0.005 ns
+(typical) and 0.003 ns (fast) of the routed database, against 0.030 ns
+allowed. The I/O revision's figures are in ``runs/route_12.rst``.
+
 Hand-off views
 --------------
 

@@ -543,4 +543,19 @@ fails on their older limit files. A late fix to either release therefore
 goes out in release 1.2 or later. This includes the I/O revision, which
 still waits for the top level's approval.
 
-The figures of release 1.2's release run are recorded in its run record.
+We priced the recovery from release 1.1's instance power table first
+(``runs/power_1.rst``): the clock took 35.4 of the base's 72.2 mW, in 826
+leaves and 390 trunk buffers of ``sg13g2_buf_16`` that run every cycle, and
+2.7 mW of dummy loads. The flow now sizes every buffer of the register
+trees to its load, leaves to 90 ps and the trunk to 50 ps at the slow
+corner, without dummy loads (``runs/power_2.rst``). Built alone, that took
+the base to 54.1 mW (route_11). The RTL then gained 20 clock gates in the
+base and 26 in the derivative, on the register groups of 16 bits or more
+that the power report shows clocked every cycle and loading rarely, each
+with its enable formed from registers and its launching slack at least
+0.5 ns above the worst. With both, route_12 signed off the base at 49.7 mW
+and its I/O revision, and wrote their figures to ``runs/signoff.csv``.
+
+The derivative of release 1.2 stopped in global routing in route_12, and
+the release run and the tag ``v1.2`` wait for it. The open items are listed
+in the README.

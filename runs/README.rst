@@ -250,9 +250,40 @@ until the stage that measures them.
      - 0 (sign-off DRC)
      - equal to route_8 (both revisions) and to lanes2_route_2 (derivative): databases byte-identical, GDS equal
      - route_10.rst
+   * - power_trials
+     - a3d692c (route_10's placements)
+     - clock tree synthesis and global route of the sized tree, base and derivative
+     - -0.219 base (global route estimate)
+     - -0.706
+     - +0.108 base
+     - 0
+     -
+     - ungated clock buffers 17.2 mW against 34.6 (estimate at CTS)
+     - power_2.rst
+   * - route_11
+     - a3d692c
+     - sized tree without new gates; base to its final database, derivative to closure; stopped for route_12
+     - +0.054 base (closure)
+     - 0
+     - +0.078 base
+     - 0
+     - 0
+     - base 54.09 mW (sign-off power alone)
+     - route_11.rst
+   * - route_12
+     - 879715f
+     - sized tree and new gates, --record; SIGNOFF PASS base and I/O revision; derivative stopped in global route
+     - +0.125 base
+     - 0
+     - +0.055 base
+     - 0 base, 14 derivative
+     - 0 (sign-off DRC)
+     - base 70,344 cells, 49.69 mW
+     - route_12.rst
 
-``runs/signoff.csv`` holds the main figures of route_6, for both revisions,
-and of lanes2_route_2 for the derivative. Route_7 wrote the revisions' rows
-again and they came out byte-identical, and route_10's release runs passed
-record against the file for all three levels. It is written by
+``runs/signoff.csv`` holds the main figures of route_12 for the base and the
+I/O revision, and of lanes2_route_2 for the derivative. Before route_12 it
+held route_6's for both revisions; route_7 wrote those rows again
+byte-identical, and route_10's release runs passed record against the file
+for all three levels. It is written by
 ``signoff run --record`` on each configuration and is not edited by hand.

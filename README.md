@@ -11,102 +11,114 @@ built in IHP SG13G2 at 115 MHz (`clk_dsp`) with a 25 MHz register port
 (`ttdbf_eco`) is made by an ECO script on the base's routed database and
 puts the beam pins on the north edge with tighter stream budgets. The
 derivative (`ttdbf_lanes2`) reads the delay lines with two lanes at twice the
-rate, on a 2,250 um die. Release 1.1 (tag `v1.1`) holds all three, signed
-off. Release 1.2, the same block at lower power, is in progress and is not
-signed off. The history of the releases and the detail of each level are in
+rate, on a 2,250 um die.
+
+Release 1.1 (tag `v1.1`) holds all three levels, signed off. Release 1.2 is
+the same block at lower power: the clock tree is sized to its loads and 20
+more register groups (26 in the derivative) sit behind clock gates. At this
+commit the base and its I/O revision pass a whole sign-off with the power
+goal met (route_12), and the derivative is not signed off: its build
+stopped in global routing. Release 1.2 has no release run and no tag yet.
+The history of the releases and the detail of each level are in
 [doc/releases.rst](doc/releases.rst).
 
 ![routed block](doc/images/ttdbf_routed.png)
 
-The routed base revision of route_6 (die 2,100 um), drawn by
-`make layout-image`.
+The routed base of route_12 (die 2,100 um), drawn by `make layout-image`.
 
 ## Targets and results
 
-The figures are release 1.1's, from the runs named below the table. Timing is
-the sign-off command's, on extracted parasitics with 5% OCV. Where the I/O
-revision's limit differs from the base's, the row names it.
+Base and I/O revision: route_12, a whole sign-off with `--record` of commit
+`879715f`. Derivative: lanes2_route_2, release 1.1's design, since release
+1.2's derivative is not built yet. Timing is the sign-off command's, on
+extracted parasitics with 5% OCV. Where the I/O revision's limit differs
+from the base's, the row names it.
 
-| target | specification or limit | base | I/O revision | derivative |
+| target | specification or limit | base | I/O revision | derivative (release 1.1) |
 |---|---|---|---|---|
-| setup at 115 MHz | slow corner, 5% OCV, 0.261 ns uncertainty | +0.082 ns | +0.210 ns | +0.339 ns |
-| hold, worst (fast corner) | slow and fast corners, 50 ps uncertainty | +0.084 ns | +0.083 ns | +0.098 ns |
+| setup at 115 MHz | slow corner, 5% OCV, 0.261 ns uncertainty | +0.125 ns | +0.143 ns | +0.339 ns |
+| hold, worst (fast corner) | slow and fast corners, 50 ps uncertainty | +0.055 ns | +0.055 ns | +0.098 ns |
 | element stream budget | 3.1 ns in and out, I/O revision 3.9 ns | met | met | met |
 | beam stream budget | 3.5 ns in and out, I/O revision 4.7 ns | met | met | met |
 | register port budget | 16 ns in and out | met | met | met |
-| clock tree | clock-pin slew 150 ps at typical, fanout 8 | 79 ps, fanout at most 8 | base's tree, frozen | 93.2 ps, fanout at most 8 |
-| port register skew | 0.5 ns | 0.128 ns | base's tree, frozen | 0.185 ns |
+| clock tree | clock-pin slew 150 ps at typical, fanout 8 | 74.7 ps, fanout at most 8 | base's tree, frozen | 93.2 ps, fanout at most 8 |
+| port register skew | 0.5 ns | 0.178 ns | base's tree, frozen | 0.185 ns |
 | rate | one sample per element every 512 / lanes cycles | 512 cycles | 512 cycles | 256 cycles |
 | longest reg_ack wait | 12 clk_reg cycles | 6 cycles | 6 cycles | 6 cycles |
-| cells | about 32,000 placed | 65,658 placed | base's, none added | 87,270 placed |
-| changed cells of the ECO | at most 2% | n/a | 0.055% (40 cells) | n/a |
-| outline | 56% utilization, fixed at RTL freeze | 2,100 um, 56.0% placed | 2,100 um, frozen | 2,250 um |
-| static IR drop | 3% per rail | 0.19% | 0.19% | 0.11% |
-| power, workload, typical | at most 64 mW, derivative 90 mW | 72.2 mW, missed | 72.2 mW, missed | 100.0 mW, missed |
+| cells | about 32,000 placed | 70,344 placed | base's, none added | 96,353 placed |
+| changed cells of the ECO | at most 2% | n/a | 0.060% (42 cells) | n/a |
+| outline | 56% utilization, fixed at RTL freeze | 2,100 um | 2,100 um, frozen | 2,250 um |
+| static IR drop | 3% per rail | 0.12% | 0.12% | 0.11% |
+| power, workload, typical | at most 64 mW, derivative 90 mW | 49.7 mW | 49.7 mW | 100.0 mW, missed |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | met |
 | DRC, LVS, antennas | no violation | clean | clean | clean |
 
-Runs: route_6 for the base (commit `5f76beb`) and the I/O revision
-(`f3dc081`), and lanes2_route_2 for the derivative (`0fbdfe2`). The rate
-and reg_ack figures are bench:workload and bench:swap in those runs. DRC was
-run without the density rules, and the SRAM insides are the kit's. The IR
-drop is static, with every TopMetal1 pin held at the supply. The power goals
-entered the limits for release 1.2 after release 1.1 was signed off, so
-release 1.1's build misses them.
+The rate and reg_ack figures are bench:workload and bench:swap. DRC was run
+without the density rules, and the SRAM insides are the kit's. The IR drop
+is static, with every TopMetal1 pin held at the supply. The base's power
+fell from 72.2 mW in release 1.1: 18.1 mW from the sized tree and 4.4 mW
+from the new gates (`runs/route_11.rst`, `runs/route_12.rst`). Power
+figures rest on typical SRAM models and are estimates.
 
 ## What is closed and open
 
 Closed:
 
 * Specification (`doc/plan.rst`), interface specification
-  (`doc/interface.rst`) and design review (`doc/design_review.rst`).
+  (`doc/interface.rst`) and design review (`doc/design_review.rst`, with the
+  power findings P1 to P4).
 * Bit-exact reference model with 23 unit tests (`model/`).
-* RTL frozen at `96a3545`, with a top-level testbench of 12 runs written from
-  the specification, 99.5% line and 98.5% branch coverage. Mutants pass, with
-  two survivors that cannot be told apart at the ports under the
-  specification's rules: the FFT's first-stage delay flag without reset and
-  the bridge request guard.
-* Floorplan, clock tree and closure in three rounds on the routed database,
-  with the flow's timing equal to sign-off's on the worst endpoints
-  (`runs/correlation.rst`).
+* RTL with a top-level testbench of 12 runs written from the specification,
+  99.5% line and 98.4% branch coverage. Release 1.2 adds clock gates to the
+  RTL on the register groups that the power report shows
+  (`runs/power_1.rst`).
+* Mutant survivors: every survivor of release 1.1's draw and nine of the ten
+  of release 1.2's are proven equal to the design at their unit's ports from
+  reset (`make mutant-proofs`, `runs/mutant_proofs.rst`).
+* Floorplan, clock tree sized to its loads (`runs/power_2.rst`) and closure
+  in rounds on the routed database (`runs/correlation.rst`).
 * The I/O revision by ECO script, with its own check of what the frozen
   table cannot hold.
-* The derivative's review findings D1 (the lanes' meeting, shown by a fault
-  and by coverage) and D2 (release 1.0 rebuilt equal after its flow changes).
-* All three levels signed off with `--release` in one command (route_10),
-  with hand-off views and the integration notes (`doc/integration.rst`).
+* Release 1.1: all three levels signed off with `--release` in one command
+  (route_10), with hand-off views and the integration notes
+  (`doc/integration.rst`).
 * The project's own scripts, each seen to fail on a broken input.
 
-Open:
+Open, each listed in `signoff/pending` where it is a miss:
 
-* Release 1.2's power goals (64 mW for the base and the I/O revision, 90 mW
-  for the derivative) stay open until its release run passes.
-* Releases 1.0 and 1.1 cannot be signed off beside the current limits, so a
-  late fix to either, such as the I/O revision that still waits for the top
-  level's approval, goes out in release 1.2 or later.
-* Cells: 65,658 placed in the base and 87,270 in the derivative, against the
-  specification's estimate of about 32,000. The size check passes.
+* The derivative of release 1.2 stopped in global routing on 14 overflowed
+  cells at the mouth of the pin channel between the delay lines of elements
+  6 and 7 (`lanes2_route`, `runs/route_12.rst`). It is not signed off at
+  this commit, and its power is not measured.
+* The synthesis bank's SRAM clock is 0.411 ns ahead of the registers at the
+  slow corner, 11 ps outside the plan's window, so the clock report fails
+  on it (`clock_report`). Sign-off's timing at that macro passes.
+* Base mutant 109 of release 1.2's draw changes the cycle in which
+  `s_elem_tready` rises after a frame by one, which the interface
+  specification allows and the held testbench does not check
+  (`mutant_proofs`).
+* Release 1.2 needs its release run and its tag `v1.2`. Releases 1.0 and
+  1.1 cannot be signed off beside the current limits, so a late fix to
+  either, such as the I/O revision that still waits for the top level's
+  approval, goes out in release 1.2 or later.
+* Cells: 70,344 placed in the base, against the specification's estimate of
+  about 32,000. The size check passes.
 * The derivative's early constraint run on its synthesized netlist is open
   on three scan exceptions under a 'tool:' row of `signoff/pending`.
-* Five mutant survivors in the derivative, each on a state that no input
-  reaches after a reset (`runs/lanes2_function.rst`).
 * The derivative's global-route estimate is about 1 ns pessimistic on lane
-  1's forward read, and its clock-pin slew and port register skew grew from
-  its first pass within their limits. The causes are traced and not
-  repaired.
+  1's forward read. The cause is traced and not repaired.
 * A closure round costs at least one full detailed-routing pass.
 
 ## Where the figures come from
 
-Release 1.1 is tagged `v1.1` on commit `c5696d1`, and release 1.0 `v1.0` on
-`14bb122`. A checkout without the tags can set them again with
-`git tag v1.1 c5696d1` and `git tag v1.0 14bb122`. Route_10
-(`runs/route_10.rst`) built release 1.1 in one `make -k -j2 signoff
-SIGNOFF_FLAGS=--release` from a clean clone of `d58a18b`, which differs from
-`c5696d1` in nothing that the build or sign-off reads. It gave SIGNOFF PASS
-on all three levels with every project script passing, and rebuilt both
-revisions equal to release 1.0 (route_6's databases, by way of route_7 and
-route_8) and the derivative equal to lanes2_route_2. The runs are listed in
+Route_12 (`runs/route_12.rst`) built commit `879715f` in one `make -k -j2
+signoff SIGNOFF_FLAGS=--record` from a clean clone, and wrote the base's
+and the I/O revision's rows of `runs/signoff.csv`. Later commits change
+only the mutant proofs and their Makefile targets, `signoff/pending`, that
+record and documents. Release 1.1 is tagged `v1.1` on commit `c5696d1`, and release
+1.0 `v1.0` on `14bb122`; a checkout without the tags can set them again with
+`git tag v1.1 c5696d1` and `git tag v1.0 14bb122`. Route_10 built release
+1.1 (`runs/route_10.rst`). The runs are listed in
 [runs/README.rst](runs/README.rst).
 
 ## Using the repository
