@@ -64,8 +64,8 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/parasitics.
 
 # Repair on the extracted wires, then route again, in three rounds: each round extracts what the one before routed.
 # A round with nothing to repair writes its input unchanged.
-CLOSURE_DEPS = flow/closure.tcl flow/parasitics.tcl flow/extract.tcl constraints/ttdbf_flow_hold.sdc flow/report.tcl \
-  $(LAYER_RC) $(FLOW_COMMON)
+CLOSURE_DEPS = flow/closure.tcl flow/parasitics.tcl flow/extract.tcl flow/sram_clock.tcl constraints/ttdbf_flow_hold.sdc \
+  flow/report.tcl $(LAYER_RC) $(FLOW_COMMON)
 $(BUILD_DIR)/5_closure_1.odb: $(BUILD_DIR)/5_route.odb $(CLOSURE_DEPS)
 	CLOSURE_INPUT=$< CLOSURE_NAME=5_closure_1 $(OPENROAD) -log $(BUILD_DIR)/5_closure_1.log flow/closure.tcl
 # The derivative's first full pass stops after the first round (CLOSURE_ROUNDS=1), whose result goes on unchanged.

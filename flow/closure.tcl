@@ -295,6 +295,35 @@ proc split_diode_fanout {} {
 # next round then repaired that on extracted wires.
 set original [snapshot]
 global_route -start_incremental
+
+# SRAM CLOCK OFFSET
+# The route stage trims the SRAM clock stages on the global route's estimate, and the extracted wires can move an SRAM
+# out of the plan's window of 0.20 to 0.40 ns (route_12 ended at 0.411 ns at the slow corner). A round that finds an
+# SRAM outside 0.22 to 0.38 ns trims again with a correction from its extracted wires. The trim estimates every net
+# from the placement, so the extracted wires are read back before the repair.
+source flow/sram_clock.tcl
+set extracted_offsets [sram_offsets]
+set offsets_outside 0
+dict for {pins offset} $extracted_offsets {
+  puts [format "CLOSURE sram_offset_slow_ns %s %.3f" [get_full_name [lindex $pins 0]] $offset]
+  if {$offset < 0.22 || $offset > 0.38} {
+    incr offsets_outside
+  }
+}
+if {$offsets_outside} {
+  estimate_parasitics -placement
+  set correction {}
+  dict for {pins offset} [sram_offsets] {
+    dict set correction $pins [expr {[dict get $extracted_offsets $pins] - $offset}]
+  }
+  trim_sram_clock $correction
+  foreach corner [dict keys $rc_scale] {
+    read_spef -corner $corner $build_dir/${stage_name}_input_$corner.spef
+  }
+  est::set_parasitics_src placement
+  stamp sram_clock_trimmed
+}
+
 if {$diode_fanout_split} {
   split_diode_fanout
 }

@@ -11,7 +11,8 @@ module ttdbf_beam_out (
   output logic [31:0] m_beam_tdata,
   output logic [2:0]  m_beam_tid,
   output logic        m_beam_tvalid,
-  input  logic        m_beam_tready
+  input  logic        m_beam_tready,
+  output logic        idle
 );
 
   logic        skid_valid;
@@ -21,6 +22,7 @@ module ttdbf_beam_out (
   logic        load;
 
   assign out_ready = !skid_valid;
+  assign idle = !m_beam_tvalid & !skid_valid;
   assign accept = out_valid & out_ready;
 
   // m_beam_tready goes straight to the load enables, because a registered

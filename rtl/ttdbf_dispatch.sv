@@ -16,6 +16,7 @@ module ttdbf_dispatch
   output logic                         bind_valid,
   output logic [BANK_BITS-1:0]         bind_bank,
   input  logic                         synthesis_idle,
+  input  logic                         output_idle,      // beam output stage holds no beat
 
   input  logic                         start,
   input  logic                         frame_complete,
@@ -224,7 +225,8 @@ module ttdbf_dispatch
   // The quiet condition must hold in two cycles in a row, to cover the one
   // cycle between a bank being freed and the synthesis bank reporting its
   // inverse transform. A grant counts until the seen bank state shows it.
-  assign quiet = frame_starting & (bank_free_seen == '1) & synthesis_idle & (job_grant == '0) & (bind_flight == 2'b00);
+  assign quiet = frame_starting & (bank_free_seen == '1) & synthesis_idle & output_idle & (job_grant == '0) &
+                 (bind_flight == 2'b00);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -223,21 +223,15 @@ module ttdbf_reg_port
   logic pending_seen;
   logic taken_seen;
   logic taken_before;
+  logic [3:0] status_stage;
 
-  ttdbf_sync #(
-    .WIDTH (4)
-  ) u_status_sync (
-    .clk   (clk_reg),
-    .rst_n (rst_reg_n),
-    .d     ({dsp_running, dsp_active, dsp_pending, page_taken}),
-    .q     ({running_seen, active_seen, pending_seen, taken_seen})
-  );
-
-  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
-    if (!rst_reg_n)
-      taken_before <= 1'b0;
-    else
-      taken_before <= taken_seen;
+  // No reset, so the levels keep crossing while the clk_reg side is held
+  // in reset. A reset lasts at least 3 cycles of clk_reg, so the first
+  // access after it reads the clk_dsp state as it is.
+  always_ff @(posedge clk_reg) begin
+    status_stage <= {dsp_running, dsp_active, dsp_pending, page_taken};
+    {running_seen, active_seen, pending_seen, taken_seen} <= status_stage;
+    taken_before <= taken_seen;
   end
 
   // The pending level and the page echo cross in separate synchronizers and
@@ -377,11 +371,21 @@ module ttdbf_reg_port
   logic [2:0] event_last;
   logic [1:0] status_pending;
   logic       reset_pending;
+  logic       toggles_live;     // clk_reg reset copy released
 
   assign event_pulse[EVENT_CLAMP] = clamp_event;
   assign event_pulse[EVENT_ORDER] = order_event;
   assign event_pulse[EVENT_DSP_RESET] = 1'b0;
-  assign event_send = (event_pulse | {reset_pending, status_pending}) & ~(event_toggle ^ event_echo);
+  // The clk_dsp reset's report is sent only while the clk_reg reset copy
+  // lets the toggle flip, because either reset may be released first.
+  assign event_send = (event_pulse | {reset_pending & toggles_live, status_pending}) & ~(event_toggle ^ event_echo);
+
+  always_ff @(posedge clk_dsp or negedge rst_reg_dsp_n) begin
+    if (!rst_reg_dsp_n)
+      toggles_live <= 1'b0;
+    else
+      toggles_live <= 1'b1;
+  end
 
   always_ff @(posedge clk_dsp or negedge rst_reg_dsp_n) begin
     if (!rst_reg_dsp_n) begin

@@ -24,24 +24,36 @@ reason = "outside asynchronous resets, released through two-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["page_taken", "u_reg_port.acknowledge", "u_reg_port.bridge_request", "u_reg_port.ctrl_page", "u_reg_port.ctrl_run", "u_reg_port.dsp_active", "u_reg_port.dsp_pending", "u_reg_port.event_seen", "u_reg_port.event_toggle"]
+from = ["u_reg_port.bridge_request", "u_reg_port.acknowledge"]
 modes = ["func"]
-reason = "register bridge handshake toggles, the run and page bits and the status events, each through a two-flop synchronizer"
+reason = "register bridge request and acknowledge, each a level held until the other side answers, through a two-flop synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_reg_port.dsp_running"]
+scheme = "synchroniser"
+from = ["u_reg_port.ctrl_page", "u_reg_port.ctrl_run"]
 modes = ["func"]
-reason = "the clk_reg reset state, released into the clk_dsp half of the bridge through its reset synchronizer"
+reason = "CTRL.RUN and CTRL.PAGE, static between register writes, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.dsp_running", "u_reg_port.dsp_active", "u_reg_port.dsp_pending", "page_taken"]
+modes = ["func"]
+reason = "clk_dsp status levels for STATUS, through a two-flop synchronizer on clk_reg that no reset clears, so they stay valid through a clk_reg reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.event_toggle", "u_reg_port.event_seen"]
+modes = ["func"]
+reason = "status event toggles into clk_reg and their echo back into clk_dsp, each flipped only after the previous flip was echoed, through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
 from = ["port_table_write_data", "port_table_write", "port_table_address", "u_reg_port.hold_address*", "u_reg_port.hold_page"]
 modes = ["func"]
-reason = "request fields held by the host until reg_ack and taken in clk_dsp only when the synchronized request toggle arrives"
+reason = "request fields held by the host until reg_ack and taken in clk_dsp only when the synchronized request level arrives"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.return_reject", "u_reg_port.return_data"]
 modes = ["func"]
-reason = "answer fields held in clk_dsp until the next request and taken in clk_reg only when the synchronized acknowledge toggle arrives"
+reason = "answer fields held in clk_dsp until the next request and taken in clk_reg only when the synchronized acknowledge level arrives"

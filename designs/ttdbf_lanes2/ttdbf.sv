@@ -170,6 +170,7 @@ module ttdbf
   logic                        bind_valid;
   logic [BANK_BITS-1:0]        bind_bank;
   logic                        synthesis_idle;
+  logic                        output_idle;
   logic [READ_LANES-1:0]       job_request;
   logic [READ_LANES-1:0]       job_grant;
   logic [2:0]                  job_beam;
@@ -195,6 +196,7 @@ module ttdbf
     .bind_valid      (bind_valid),
     .bind_bank       (bind_bank),
     .synthesis_idle  (synthesis_idle),
+    .output_idle     (output_idle),
     .start           (start),
     .frame_complete  (frame_complete),
     .frame_read_done (frame_read_done),
@@ -447,7 +449,8 @@ module ttdbf
     .m_beam_tdata  (m_beam_tdata),
     .m_beam_tid    (m_beam_tid),
     .m_beam_tvalid (m_beam_tvalid),
-    .m_beam_tready (m_beam_tready)
+    .m_beam_tready (m_beam_tready),
+    .idle          (output_idle)
   );
 
 endmodule

@@ -19,6 +19,7 @@ module dispatch_unit
   output logic                  bind_valid,
   output logic [BANK_BITS-1:0]  bind_bank,
   input  logic                  synthesis_idle,
+  input  logic                  output_idle,
 
   input  logic                  start,
   input  logic                  frame_complete,
@@ -61,6 +62,7 @@ module dispatch_unit
     .bind_valid      (bind_valid),
     .bind_bank       (bind_bank),
     .synthesis_idle  (synthesis_idle),
+    .output_idle     (output_idle),
     .start           (start),
     .frame_complete  (frame_complete),
     .frame_read_done (frame_read_done),

@@ -95,6 +95,7 @@ module intake_witness;
     .bind_valid      (bind_valid),
     .bind_bank       (bind_bank),
     .synthesis_idle  (1'b1),
+    .output_idle     (1'b1),
     .start           (start),
     .frame_complete  (frame_complete),
     .frame_read_done (frame_read_done),

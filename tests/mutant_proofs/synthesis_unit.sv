@@ -68,7 +68,8 @@ module synthesis_unit #(
     .m_beam_tdata  (m_beam_tdata),
     .m_beam_tid    (m_beam_tid),
     .m_beam_tvalid (m_beam_tvalid),
-    .m_beam_tready (m_beam_tready)
+    .m_beam_tready (m_beam_tready),
+    .idle          ()
   );
 
   // The beam stream carries data only in a beat, so the data lines are compared only while a beat is offered.
