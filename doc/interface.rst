@@ -52,8 +52,8 @@ Element stream
 * While the datapath is not running (``CTRL.RUN`` is 0, or the datapath has
   not yet stopped after ``CTRL.RUN`` fell) every beat is accepted and dropped.
   After the stop, with ``CTRL.RUN`` at 1, writing starts at the next beat with
-  element index 0, which becomes sample time 0. Beats before it are dropped
-  without ``STATUS.ORDER``.
+  element index 0, which becomes sample time 0. No beat dropped before it sets
+  ``STATUS.ORDER``.
 * The block accepts the beat of sample time t only while t <= T(f_o) + 16,
   where f_o is the oldest frame whose reads are not all done, frames waiting to
   start included, and T(f) = 8f + 7. In steady state with ``s_elem_tvalid``
@@ -85,6 +85,8 @@ holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` until it sees
 ``reg_ack`` at 1. ``reg_ack`` is 1 for exactly one cycle per access, and
 ``reg_rdata`` holds the read data in that cycle (it is 0 after a write). In the
 next cycle the host either drops ``reg_req`` or presents its next access.
+Cycles are counted in rising ``clk_reg`` edges, from the one at which
+``reg_req`` is first 1 to the one at which ``reg_ack`` is 1.
 
 * An access to a register in the clk_reg file (``CTRL``, ``STATUS``, ``INFO``,
   an unused address, a high-word table write) is acknowledged 2 cycles after
@@ -110,7 +112,8 @@ address    name         access  fields
 0x100      TABLE        RW      0x100 to 0x1FF, one entry in two words, see below
 =========  ===========  ======  =====================================================================
 
-``CTRL`` and ``STATUS`` are cleared only by ``rst_reg_n``.
+Bits that a row does not name read as 0 and ignore writes. ``CTRL`` and
+``STATUS`` are cleared only by ``rst_reg_n``.
 
 =====  ===============  ======  ===================================================================
 bit    STATUS field     access  meaning
@@ -122,7 +125,9 @@ bit    STATUS field     access  meaning
 2      DSP_IN_RESET     RO      1 while the clk_dsp domain is in reset
 8      CLAMP            W1C     a coarse delay above 432 was used as 432
 9      REJECT           W1C     a table write was acknowledged without effect
-10     DSP_RESET        W1C     the clk_dsp domain has been reset (also after power-up)
+10     DSP_RESET        W1C     the clk_dsp domain has been reset (also after power-up); set
+                                while the clk_dsp domain is in reset and up to 8 ``clk_reg``
+                                cycles after it ends, or after ``rst_reg_n`` ends if that is later
 11     ORDER            W1C     an element beat arrived out of order and was dropped
 =====  ===============  ======  ===================================================================
 
@@ -138,6 +143,8 @@ word.
 * Word 1 (odd address) holds entry bits 47:32 (the phase step) in its bits
   15:0. Writing it loads a 16-bit holding register in the clk_reg file and
   nothing else. Reading it returns entry bits 47:32 in bits 15:0, zero above.
+  No reset clears the holding register, so after power-up or ``rst_reg_n``
+  word 1 is written before word 0.
 * Word 0 (even address) holds entry bits 31:0. Writing it writes the whole
   entry, {holding register, reg_wdata}, into the table. Reading it returns
   entry bits 31:0.
@@ -156,7 +163,8 @@ frame, and every job of that frame reads that page.
   ``clk_reg`` cycles of the write's acknowledge).
 * A low-word table write takes effect only if its page is not ``CTRL.PAGE``
   and no swap is pending. Otherwise it is acknowledged without effect and sets
-  ``STATUS.REJECT``. ``reg_ack`` never waits for the datapath.
+  ``STATUS.REJECT`` by the cycle in which ``reg_ack`` is 1. ``reg_ack`` never
+  waits for the datapath.
 * Writing ``CTRL.PAGE`` while a swap is pending starts a new swap from the
   pages in flight. Frames already started keep their page, and the swap is
   pending until no job on any page other than the new ``CTRL.PAGE`` is left.
@@ -174,6 +182,8 @@ Start, stop and run
   datapath is stopped (``STATUS.ACTIVE`` = 0): the sample-time count and the
   history flags are cleared, so samples from before the stop read as zero
   after the next start, and the synthesis history counts as zero.
+* The datapath stops at most 120 ``clk_dsp`` cycles after the later of the
+  run's last beat being taken and the fall of ``CTRL.RUN``.
 * A sample time whose frame was not started when ``CTRL.RUN`` fell is dropped.
 
 Shared resources
@@ -215,13 +225,16 @@ steering table's synchronized reset (3 ``clk_dsp`` cycles).
 ``rst_reg_n`` alone
     Clears ``CTRL``, ``STATUS`` and the clk_reg half of the bridge, and through
     a synchronized copy the clk_dsp half. ``CTRL.RUN`` and ``CTRL.PAGE`` fall to
-    0, so the datapath finishes the frames in flight and stops. A table write
+    0, so the datapath finishes the frames in flight and stops. A fall of
+    ``CTRL.PAGE`` is a swap, pending as after a write. ``STATUS`` reads the
+    clk_dsp domain's state from the first access after the reset. A table write
     in flight either takes effect whole or not at all; the order is free. The
     table and the datapath state are otherwise kept.
 
 Both together
-    Every register returns to its reset value. The steering table keeps its
-    contents, and ``STATUS.DSP_RESET`` reads 1 afterwards.
+    The steering table and the word-1 holding register keep their contents,
+    and every other register returns to its reset value. ``STATUS.DSP_RESET``
+    reads 1 afterwards, whichever reset is released first.
 
 After either reset ends, an access or a beat in the first cycle waits until
 the port's own synchronizer has released (2 cycles of its clock), and then

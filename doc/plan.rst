@@ -83,7 +83,8 @@ Sample times, windows and the write limit
 The datapath starts when ``CTRL.RUN`` is 1, the datapath is stopped, and a
 beat with element index 0 arrives. That beat is sample time 0. Frame f holds
 sample times 8f to 8f + 7, and its newest sample is T(f) = 8f + 7. Frame f is
-complete when sample T(f) of element 7 has been written.
+complete when sample T(f) of element 7 has been written. Only a complete
+frame is started.
 
 For pair (b, e) of frame f with coarse delay d, the window is
 
