@@ -32,3 +32,9 @@ keep = ["ports", "logic", "clock_tree", "outline"]
 figure = "eco_changed_cells_pct"
 value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 2
+
+# Reset release order, rst_reg_n alone in mid-traffic, and stops and RUN pulses with beats still at the beam output.
+[[extra_bench]]
+top = "ttdbf_reset_stop_tb"
+files = ["tb/ttdbf_reset_stop_tb.sv"]
+plusargs = ["+test=reset_order", "+test=reset_reg_flight +seed=21", "+test=stop_drain +seed=22", "+test=run_pulse +seed=23"]

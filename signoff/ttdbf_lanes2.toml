@@ -29,3 +29,9 @@ fails = "bench"
 top = "ttdbf_lanes2_tb"
 files = ["designs/ttdbf_lanes2/ttdbf_lanes2_tb.sv"]
 plusargs = ["+test=swaps +seed=7", "+test=skew +seed=8"]
+
+# Reset release order, rst_reg_n alone in mid-traffic, and stops and RUN pulses with beats still at the beam output.
+[[extra_bench]]
+top = "ttdbf_reset_stop_tb"
+files = ["tb/ttdbf_reset_stop_tb.sv"]
+plusargs = ["+test=reset_order", "+test=reset_reg_flight +seed=21", "+test=stop_drain +seed=22", "+test=run_pulse +seed=23"]
