@@ -294,9 +294,20 @@ if [ "$MODE" = survivors ]; then
   proof ttdbf 109-original dispatch "" "-G DONE_RULE=1" pdr "*" "" "" \
     "the original against itself under the same rules, every register apart (abc pdr)"
   controls+=("${results[-1]}")
-  unset 'results[-1]'
+  unset 'results[-1]' 'labels[-1]'
   witness ttdbf 109 dispatch_oldest_parity intake_witness \
     "ttdbf_pkg.sv ttdbf_reset_sync.sv ttdbf_elem_in.sv ttdbf_dispatch.sv"
+  # 16 reports a status event that arrives during a clk_reg reset one cycle earlier, which the interface
+  # specification allows, so only a simulation at the real clock rates is run, and the survivor stays listed.
+  for level in ttdbf ttdbf_lanes2; do
+    witness $level 16 event_sync_unreset status_witness \
+      "ttdbf_pkg.sv ttdbf_sync.sv ttdbf_reset_sync.sv ttdbf_reg_port.sv"
+    case $detail in
+      original:*) results+=(DIFFERS) ;;
+      *) results+=(UNDECIDED) ;;
+    esac
+    labels+=("$level 16")
+  done
   proof ttdbf_lanes2 5 lane lane_last_tag "-G LAST_TAG=1" pdr "" "" "job_grant fft_ready clock_gate" \
     "equal at lane 1's ports from reset, half 0 never holds the last tag when read (abc pdr)"
   proof ttdbf_lanes2 28 fft fft_pending_reset "" pdr "" "" "" \

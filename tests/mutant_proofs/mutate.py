@@ -70,6 +70,41 @@ MUTANTS = {
         "      if (oldest_done)\n        oldest_parity <= !oldest_parity;\n",
         "      oldest_parity <= !(oldest_done ? !oldest_parity : oldest_parity);\n")],
 
+    # The sign-off command takes the reset off the first stage of this one instance, so the instance gets a copy.
+    "event_sync_unreset": [(
+        "ttdbf_reg_port.sv",
+        "  ttdbf_sync #(\n    .WIDTH (3)\n  ) u_event_sync (",
+        "  ttdbf_sync_unreset #(\n    .WIDTH (3)\n  ) u_event_sync ("), (
+        "ttdbf_sync.sv",
+        "endmodule\n",
+        """endmodule
+
+module ttdbf_sync_unreset #(
+  parameter int              WIDTH       = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage;
+
+  always_ff @(posedge clk) begin
+    stage <= d;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      q <= RESET_VALUE;
+    else
+      q <= stage;
+  end
+
+endmodule
+""")],
+
     # Mutants that the held testbench catches, for the fault runs
     "fft_tag_read": [(
         "ttdbf_fft16.sv",
