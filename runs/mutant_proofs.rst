@@ -332,6 +332,58 @@ run                 bad input                                          result
 ``102-shared``      survivor 102 with the entry shared (BMC, 120)      FAILED, the entry at step 99
 ==================  =================================================  ========================================
 
+Draw of the mended RTL
+----------------------
+
+Commit ``3f3670b`` mends the register port and the stop detection, and commit
+``1898f1e`` adds the bench of the resets and the stop as an extra bench of
+every level. The sign-off command's draw on this RTL, with the new bench, has
+the survivors of the gated RTL under the same numbers and one more in both
+levels, 16. The extra bench kills none of them. Mutants stand at 28 of 30 and
+17 of 20 in the base, 27 of 30 and 16 of 20 in the derivative.
+
+Mutant 16 takes the reset off the first stage of ``u_event_sync``, which
+carries the status event toggles into ``clk_reg``. That stage then keeps
+sampling through a ``clk_reg`` reset. A toggle that flips in the two
+``clk_reg`` cycles in which the reset synchronizer still holds the port, as
+the ``clk_dsp`` reset's report does when ``rst_dsp_n`` is released first,
+reaches ``STATUS`` one cycle earlier. ``tests/mutant_proofs/status_witness.sv``
+runs the register port at 115 and 25 MHz through that release, with
+``STATUS`` read back to back and the first read delayed by 0, 1 and 2 cycles.
+With the 2-cycle delay the read acknowledged 5 cycles after the release gives
+``0x000`` on the original and ``0x400`` on the mutant. Both report the reset
+within the 8 ``clk_reg`` cycles that the interface specification allows
+(STATUS table, ``DSP_RESET``), so no bench written from it can catch the
+mutant. It stands in ``signoff/pending`` under ``mutant_proofs`` beside 109,
+for both levels.
+
+``scripts/mutant_proofs.sh`` on a clean tree of ``64291b0``, 1 min 23 s::
+
+   MUTANT_LEMMA ttdbf_lanes2 clock_gate PROVEN 1 s
+   MUTANT_LEMMA ttdbf_lanes2 job_grant PROVEN 1 s
+   MUTANT_LEMMA ttdbf_lanes2 fft_ready PROVEN 3 s
+   MUTANT_PROOF ttdbf 25 PROVEN equal at the FFT's ports from reset when every reset lasts at least 13 cycles (abc pdr), 7 s
+   MUTANT_PROOF ttdbf 90 PROVEN equal at the register port's ports from reset under the host handshake (abc pdr), 7 s
+   MUTANT_PROOF ttdbf 91 PROVEN equal at the beam stream from reset, data compared in every cycle with m_beam_tvalid at 1 (abc pdr), 16 s
+   MUTANT_PROOF ttdbf 109 FAILED failed assertion product.\equal:outputs at step 36, 15 s
+   MUTANT_PROOF ttdbf 109-original PROVEN the original against itself under the same rules, every register apart (abc pdr), 7 s
+   MUTANT_WITNESS ttdbf 109 original: 4191 s_elem_tready rises, mutant: 4192 s_elem_tready rises (cycle, port, edge), 1 s
+   MUTANT_WITNESS ttdbf 16 original: 2 5 STATUS 000, mutant: 2 5 STATUS 400 (cycle, port, edge), 0 s
+   MUTANT_WITNESS ttdbf_lanes2 16 original: 2 5 STATUS 000, mutant: 2 5 STATUS 400 (cycle, port, edge), 1 s
+   MUTANT_PROOF ttdbf_lanes2 5 PROVEN equal at lane 1's ports from reset, half 0 never holds the last tag when read (abc pdr), 3 s
+   MUTANT_PROOF ttdbf_lanes2 28 PROVEN equal at the FFT's ports from reset when every reset lasts at least 13 cycles (abc pdr), 4 s
+   MUTANT_PROOF ttdbf_lanes2 90 PROVEN equal at the register port's ports from reset under the host handshake (abc pdr), 3 s
+   MUTANT_PROOF ttdbf_lanes2 91 PROVEN equal at the beam stream from reset, data compared in every cycle with m_beam_tvalid at 1 (abc pdr), 5 s
+   MUTANT_PROOF ttdbf_lanes2 92 PROVEN equal at the ports of lane 1 with the steering table from reset, the table reads the address only once loaded (abc pdr), 4 s
+   MUTANT_PROOF ttdbf_lanes2 102 PROVEN equal at lane 1's ports from reset, the extra writes never hit an unread sum (k-induction, depth 30), 5 s
+   MUTANT_PROOFS listed ttdbf 109 in /work/main/signoff/pending
+   MUTANT_PROOFS listed ttdbf 16 in /work/main/signoff/pending
+   MUTANT_PROOFS listed ttdbf_lanes2 16 in /work/main/signoff/pending
+   MUTANT_PROOFS OPEN 3 of 12 survivors not proven, each listed as pending
+
+``make mutant-proofs-fault`` passed on the working tree of ``64291b0`` before its commit: the 13 bad inputs came out
+not proven, and a run without the pending list failed with ``not listed``.
+
 What was not checked
 --------------------
 
@@ -341,6 +393,8 @@ What was not checked
   taken as stated there.
 * Scan shift is outside the proofs: with ``scan_en`` at 1 the gated registers
   load in every cycle. The sign-off command sets such mutants aside as well.
+* Survivor 16 differs and stays open as a listed survivor. Its difference
+  rests on the register port's simulation, not on a proof at the top.
 * Survivor 109 differs and stays open as a listed survivor. Its difference at ``s_elem_tready`` rests on the simulation
   with a lane model (four cycles of fetch, 512 cycles of reads a job), not on
   a proof at the top. A BMC of the element input and the dispatcher together
