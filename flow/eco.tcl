@@ -205,6 +205,15 @@ if {[llength $moved_ports] != 37} {
   error "found [llength $moved_ports] beam ports, not 37"
 }
 
+# The resizer builds its trees from the global routes, and a net whose port buffer had moved still had its old route
+# (RSZ-0074 on route_13's base), so the nets of the moved cells are routed again before the repair.
+set congestion_file $build_dir/5_congestion.rpt
+if {[catch {global_route -end_incremental -congestion_report_file $congestion_file} error]} {
+  puts "ECO incremental route after the pin moves failed, routing again: $error"
+  global_route -congestion_iterations 50 -congestion_report_file $congestion_file
+}
+global_route -start_incremental
+
 # TIMING REPAIR
 # The buffer share is a guard. The base's own misses are repaired too, but must not take the ECO over its cell budget.
 # Changed nets are timed without wires until they are routed, and a margin of 0.05 ns left one rotator path 4 ps short
@@ -319,7 +328,6 @@ foreach net [dict keys $touched] {
 
 # The incremental route can leave a few overflowed cells where new cells went in, and a full global route then
 # settles them. Detailed routing keeps the wires of every net that was not touched.
-set congestion_file $build_dir/5_congestion.rpt
 if {[catch {global_route -end_incremental -congestion_report_file $congestion_file} error]} {
   puts "ECO incremental route failed, routing again: $error"
   global_route -congestion_iterations 50 -congestion_report_file $congestion_file
