@@ -338,8 +338,13 @@ set route_args [list -output_drc $build_dir/5_route_drc.rpt -droute_end_iter 64 
 detailed_route {*}$route_args
 
 # ANTENNAS
+# A diode needs a free site, and with the rows full of decap and fill the diodes' legalization failed (DPL-0036 on
+# route_13), so the fill comes out for each round and goes back before the route.
 for {set round 1} {[check_antennas] && $round <= 3} {incr round} {
+  remove_fillers
   repair_antennas sg13g2_antennanp -ratio_margin 30
+  filler_placement -prefix DECAP_ECO_${round}_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
   detailed_route {*}$route_args
 }
 global_connect
