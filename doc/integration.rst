@@ -35,39 +35,43 @@ chip must change to take it are in the last section of these notes.
 Release 1.2 (base and I/O revision)
 -----------------------------------
 
-Release 1.2 keeps the function, ports, outline, pins, budgets, macros and
-grid, and changes the clock tree (sized to its loads) and the RTL (20 more
-clock gates). Route_12 (commit ``879715f``, ``runs/route_12.rst``) gives the
-base's figures below, from a whole sign-off, and they replace route_6's
-where the two differ. The derivative of release 1.2 is not signed off yet;
-its section below is release 1.1's.
+Release 1.2 keeps the ports, outline, pins, budgets, macros and grid, and
+changes the clock tree (sized to its loads) and the RTL (20 more clock
+gates, and the mends of the register port and the stop detection, which
+change ``STATUS`` after resets and the time of the stop as the interface
+specification states them). Route_13 (``runs/route_13.rst``) gives the
+base's figures below, from a whole sign-off of the mended RTL, and they
+replace route_6's where the two differ. The derivative of release 1.2 is not
+signed off yet; its section below is release 1.1's.
 
 =====================================  ================  ================
 figure (base)                          release 1.1       release 1.2
 =====================================  ================  ================
-power at the workload, typical (est.)  72.2 mW           49.7 mW
-static IR drop left to the chip        2.28 mV (0.19%)   1.48 mV (0.12%)
-setup, slow corner                     +0.082 ns         +0.125 ns
-hold, fast corner                      +0.084 ns         +0.055 ns
-port register skew                     0.128 ns          0.178 ns
+power at the workload, typical (est.)  72.2 mW           49.4 mW
+static IR drop left to the chip        2.28 mV (0.19%)   1.61 mV (0.13%)
+setup, slow corner                     +0.082 ns         +0.052 ns
+hold, fast corner                      +0.084 ns         +0.067 ns
+port register skew                     0.128 ns          0.377 ns
 =====================================  ================  ================
 
 The chip's tree must allow for the block's own insertion delay, which the
-models of route_12 give as clock tree paths from the clock pin (ns, rising
+models of route_13 give as clock tree paths from the clock pin (ns, rising
 edge, every register and SRAM clock pin):
 
 =========  ==============  ==============  ==============
 clock      slow            typical         fast
 =========  ==============  ==============  ==============
-clk_dsp    1.606 to 2.570  1.055 to 1.643  0.752 to 1.123
-clk_reg    0.857 to 0.971  0.554 to 0.627  0.387 to 0.429
+clk_dsp    1.631 to 2.640  1.056 to 1.672  0.742 to 1.126
+clk_reg    0.766 to 0.950  0.497 to 0.611  0.348 to 0.416
 =========  ==============  ==============  ==============
 
-The upper ends are about 0.46 ns later at the slow corner than release
-1.1's, since the leaves are now buf_4 and the new gated branches end later.
-``make view-check`` found each model within 0.009 ns (slow), 0.005 ns
-(typical) and 0.003 ns (fast) of the routed database, against 0.030 ns
-allowed. The I/O revision's figures are in ``runs/route_12.rst``.
+Each range runs from the rising ``min_clock_tree_path`` to the rising
+``max_clock_tree_path`` of the clock pin in ``ttdbf_CORNER.lib``. The upper
+ends are about 0.5 ns later at the slow corner than release 1.1's, since the
+leaves are now buf_4 and the new gated branches end later. ``make
+view-check`` found each model within 0.010 ns (slow), 0.006 ns (typical) and
+0.003 ns (fast) of the routed database, against 0.030 ns allowed. The I/O
+revision's figures are in ``runs/route_13.rst``.
 
 Hand-off views
 --------------

@@ -29,8 +29,7 @@ limits hold it as a goal on the die area.
 
 We built and signed off the base revision in route_6, from a clean clone of
 commit ``5f76beb``. ``signoff run signoff/ttdbf.toml`` gave SIGNOFF PASS, and
-every project script passed in the same run. The routed picture in the README
-is this database (``make layout-image``).
+every project script passed in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -556,6 +555,18 @@ with its enable formed from registers and its launching slack at least
 0.5 ns above the worst. With both, route_12 signed off the base at 49.7 mW
 and its I/O revision, and wrote their figures to ``runs/signoff.csv``.
 
-The derivative of release 1.2 stopped in global routing in route_12, and
-the release run and the tag ``v1.2`` wait for it. The open items are listed
-in the README.
+Release 1.2 also mends three faults that broke rules of the interface
+specification at the ports of every level (commit ``3f3670b``): after both
+resets with ``rst_dsp_n`` released first, ``STATUS.DSP_RESET`` read 0; the
+first ``STATUS`` read after ``rst_reg_n`` alone gave ``DSP_IN_RESET`` 1 and
+``ACTIVE`` 0 while frames were being finished; and the stop was declared while
+beats still waited in the beam output stage, so the next run could take an
+earlier beat as sample time 0. The bench ``tb/ttdbf_reset_stop_tb.sv``, an
+extra bench of every level, fails on the RTL before the mends and passes after
+them. Route_13 laid the base out again with the mends and signed off the base
+at 49.4 mW and its I/O revision (``runs/route_13.rst``), and its figures
+replace route_12's in ``runs/signoff.csv``.
+
+The derivative of release 1.2 stopped in global routing in route_12, before
+the mends, and the release run and the tag ``v1.2`` wait for it. The open
+items are listed in the README.

@@ -280,10 +280,20 @@ until the stage that measures them.
      - 0 (sign-off DRC)
      - base 70,344 cells, 49.69 mW
      - route_12.rst
+   * - route_13
+     - 3f3670b
+     - register port and stop mends, base and I/O revision, --record; SIGNOFF PASS both
+     - +0.052 base
+     - 0
+     - +0.067 base
+     - 0
+     - 0 (sign-off DRC)
+     - base 70,420 cells, 49.36 mW
+     - route_13.rst
 
-``runs/signoff.csv`` holds the main figures of route_12 for the base and the
-I/O revision, and of lanes2_route_2 for the derivative. Before route_12 it
-held route_6's for both revisions; route_7 wrote those rows again
+``runs/signoff.csv`` holds the main figures of route_13 for the base and the
+I/O revision, and of lanes2_route_2 for the derivative. Before route_13 it
+held route_12's for both revisions, and before route_12 route_6's; route_7 wrote those rows again
 byte-identical, and route_10's release runs passed record against the file
 for all three levels. It is written by
 ``signoff run --record`` on each configuration and is not edited by hand.

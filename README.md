@@ -15,41 +15,44 @@ rate, on a 2,250 um die.
 
 Release 1.1 (tag `v1.1`) holds all three levels, signed off. Release 1.2 is
 the same block at lower power: the clock tree is sized to its loads and 20
-more register groups (26 in the derivative) sit behind clock gates. At this
-commit the base and its I/O revision pass a whole sign-off with the power
-goal met (route_12), and the derivative is not signed off: its build
-stopped in global routing. Release 1.2 has no release run and no tag yet.
+more register groups (26 in the derivative) sit behind clock gates. It also
+mends three faults at the register port and the stop detection, which broke
+rules of the interface specification. At this commit the base and its I/O
+revision are laid out again with the mends and pass a whole sign-off with
+the power goal met (route_13), and the derivative is not signed off: its
+build stopped in global routing in route_12, before the mends. Release 1.2
+has no release run and no tag yet.
 The history of the releases and the detail of each level are in
 [doc/releases.rst](doc/releases.rst).
 
 ![routed block](doc/images/ttdbf_routed.png)
 
-The routed base of route_12 (die 2,100 um), drawn by `make layout-image`.
+The routed base of route_13 (die 2,100 um), drawn by `make layout-image`.
 
 ## Targets and results
 
-Base and I/O revision: route_12, a whole sign-off with `--record` of commit
-`879715f`. Derivative: lanes2_route_2, release 1.1's design, since release
+Base and I/O revision: route_13, a whole sign-off with `--record` (commits
+below). Derivative: lanes2_route_2, release 1.1's design, since release
 1.2's derivative is not built yet. Timing is the sign-off command's, on
 extracted parasitics with 5% OCV. Where the I/O revision's limit differs
 from the base's, the row names it.
 
 | target | specification or limit | base | I/O revision | derivative (release 1.1) |
 |---|---|---|---|---|
-| setup at 115 MHz | slow corner, 5% OCV, 0.261 ns uncertainty | +0.125 ns | +0.143 ns | +0.339 ns |
-| hold, worst (fast corner) | slow and fast corners, 50 ps uncertainty | +0.055 ns | +0.055 ns | +0.098 ns |
+| setup at 115 MHz | slow corner, 5% OCV, 0.261 ns uncertainty | +0.052 ns | +0.138 ns | +0.339 ns |
+| hold, worst (fast corner) | slow and fast corners, 50 ps uncertainty | +0.067 ns | +0.067 ns | +0.098 ns |
 | element stream budget | 3.1 ns in and out, I/O revision 3.9 ns | met | met | met |
 | beam stream budget | 3.5 ns in and out, I/O revision 4.7 ns | met | met | met |
 | register port budget | 16 ns in and out | met | met | met |
-| clock tree | clock-pin slew 150 ps at typical, fanout 8 | 74.7 ps, fanout at most 8 | base's tree, frozen | 93.2 ps, fanout at most 8 |
-| port register skew | 0.5 ns | 0.178 ns | base's tree, frozen | 0.185 ns |
+| clock tree | clock-pin slew 150 ps at typical, fanout 8 | 97.6 ps, fanout at most 8 | base's tree, frozen | 93.2 ps, fanout at most 8 |
+| port register skew | 0.5 ns | 0.377 ns | base's tree, frozen | 0.185 ns |
 | rate | one sample per element every 512 / lanes cycles | 512 cycles | 512 cycles | 256 cycles |
 | longest reg_ack wait | 12 clk_reg cycles | 6 cycles | 6 cycles | 6 cycles |
-| cells | about 32,000 placed | 70,344 placed | base's, none added | 96,353 placed |
-| changed cells of the ECO | at most 2% | n/a | 0.060% (42 cells) | n/a |
+| cells | about 32,000 placed | 70,420 placed | base's, none added | 96,353 placed |
+| changed cells of the ECO | at most 2% | n/a | 0.067% (47 cells) | n/a |
 | outline | 56% utilization, fixed at RTL freeze | 2,100 um | 2,100 um, frozen | 2,250 um |
-| static IR drop | 3% per rail | 0.12% | 0.12% | 0.11% |
-| power, workload, typical | at most 64 mW, derivative 90 mW | 49.7 mW | 49.7 mW | 100.0 mW, missed |
+| static IR drop | 3% per rail | 0.13% | 0.13% | 0.11% |
+| power, workload, typical | at most 64 mW, derivative 90 mW | 49.4 mW | 49.4 mW | 100.0 mW, missed |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | met |
 | DRC, LVS, antennas | no violation | clean | clean | clean |
 
@@ -57,8 +60,9 @@ The rate and reg_ack figures are bench:workload and bench:swap. DRC was run
 without the density rules, and the SRAM insides are the kit's. The IR drop
 is static, with every TopMetal1 pin held at the supply. The base's power
 fell from 72.2 mW in release 1.1: 18.1 mW from the sized tree and 4.4 mW
-from the new gates (`runs/route_11.rst`, `runs/route_12.rst`). Power
-figures rest on typical SRAM models and are estimates.
+from the new gates (`runs/route_11.rst`, `runs/route_12.rst`), and it is
+49.4 mW with the mends (route_13). Power figures rest on typical SRAM models
+and are estimates.
 
 ## What is closed and open
 
@@ -72,9 +76,18 @@ Closed:
   99.5% line and 98.4% branch coverage. Release 1.2 adds clock gates to the
   RTL on the register groups that the power report shows
   (`runs/power_1.rst`).
-* Mutant survivors: every survivor of release 1.1's draw and nine of the ten
-  of release 1.2's are proven equal to the design at their unit's ports from
-  reset (`make mutant-proofs`, `runs/mutant_proofs.rst`).
+* Register port and stop detection: three faults against the interface
+  specification (STATUS after both resets with `rst_dsp_n` released first,
+  the first STATUS read after `rst_reg_n` alone, and a stop declared while
+  beats still waited at the beam output) are mended in the RTL of all
+  levels. `tb/ttdbf_reset_stop_tb.sv`, an extra bench of every level, fails
+  on the RTL before the mends and passes after them (`runs/route_13.rst`).
+* Specification gaps: nine places in the interface and block specifications
+  that left a reader to guess are closed in the text.
+* Mutant survivors: every survivor of release 1.1's draw, and every one of
+  the current draw except 109 and 16 (below), is proven equal to the design
+  at its unit's ports from reset (`make mutant-proofs`,
+  `runs/mutant_proofs.rst`).
 * Floorplan, clock tree sized to its loads (`runs/power_2.rst`) and closure
   in rounds on the routed database (`runs/correlation.rst`).
 * The I/O revision by ECO script, with its own check of what the frozen
@@ -89,19 +102,20 @@ Open, each listed in `signoff/pending` where it is a miss:
 * The derivative of release 1.2 stopped in global routing on 14 overflowed
   cells at the mouth of the pin channel between the delay lines of elements
   6 and 7 (`lanes2_route`, `runs/route_12.rst`). It is not signed off at
-  this commit, and its power is not measured.
-* The synthesis bank's SRAM clock is 0.411 ns ahead of the registers at the
-  slow corner, 11 ps outside the plan's window, so the clock report fails
-  on it (`clock_report`). Sign-off's timing at that macro passes.
-* Base mutant 109 of release 1.2's draw changes the cycle in which
-  `s_elem_tready` rises after a frame by one, which the interface
-  specification allows and the held testbench does not check
-  (`mutant_proofs`).
+  this commit, and its power is not measured. Its RTL has the mends, and its
+  bench, mutants, synthesis and early run pass in CI, but it was not laid
+  out again.
+* Two mutant survivors differ at the ports within what the interface
+  specification allows, so no bench written from it catches them
+  (`mutant_proofs`): base mutant 109 moves the cycle in which
+  `s_elem_tready` rises after a frame by one, and mutant 16 of both levels
+  reports a status event that arrives during a `clk_reg` reset one cycle
+  earlier.
 * Release 1.2 needs its release run and its tag `v1.2`. Releases 1.0 and
   1.1 cannot be signed off beside the current limits, so a late fix to
   either, such as the I/O revision that still waits for the top level's
   approval, goes out in release 1.2 or later.
-* Cells: 70,344 placed in the base, against the specification's estimate of
+* Cells: 70,420 placed in the base, against the specification's estimate of
   about 32,000. The size check passes.
 * The derivative's early constraint run on its synthesized netlist is open
   on three scan exceptions under a 'tool:' row of `signoff/pending`.
@@ -111,15 +125,17 @@ Open, each listed in `signoff/pending` where it is a miss:
 
 ## Where the figures come from
 
-Route_12 (`runs/route_12.rst`) built commit `879715f` in one `make -k -j2
-signoff SIGNOFF_FLAGS=--record` from a clean clone, and wrote the base's
-and the I/O revision's rows of `runs/signoff.csv`. Later commits change
-only the mutant proofs and their Makefile targets, `signoff/pending`, that
-record and documents. Release 1.1 is tagged `v1.1` on commit `c5696d1`, and release
-1.0 `v1.0` on `14bb122`; a checkout without the tags can set them again with
-`git tag v1.1 c5696d1` and `git tag v1.0 14bb122`. Route_10 built release
-1.1 (`runs/route_10.rst`). The runs are listed in
-[runs/README.rst](runs/README.rst).
+Route_13 (`runs/route_13.rst`) laid the base out from a clean clone of
+commit `3f3670b` and signed it off with `--record` in the same clone at
+`8185320`, which changes no input of the layout. The I/O revision was made
+and signed off there with `--record` at `035b7d4`, after two fixes of the
+ECO script. They wrote the base's and the I/O revision's rows of
+`runs/signoff.csv`. Later commits change only documents, run records, the
+routed picture and `signoff/pending`. Release 1.1 is tagged `v1.1` on
+commit `c5696d1`, and release 1.0 `v1.0` on `14bb122`; a checkout without
+the tags can set them again with `git tag v1.1 c5696d1` and `git tag v1.0
+14bb122`. Route_10 built release 1.1 (`runs/route_10.rst`). The runs are
+listed in [runs/README.rst](runs/README.rst).
 
 ## Using the repository
 
