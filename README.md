@@ -153,8 +153,8 @@ on the placed database, the floorplan and scan check with its fault run, and
 the four-state simulation. For the two-lane derivative: `signoff run
 signoff/ttdbf_lanes2.toml --only lock,design,bench,mutants` (the mutants with
 its added testbench), its synthesis and `signoff run --early` on its
-synthesized netlist. CI of `c5696d1` (clean clone, empty HOME) took 16 min
-41 s.
+synthesized netlist, and the mutant proofs with their fault run. CI of
+`02f671d` (clean clone, empty HOME) took 18 min 34 s.
 
 `make -k -j2 signoff` rebuilds every level from a clean checkout to GDS and
 views, and runs for each the whole sign-off command and the project's
