@@ -148,11 +148,12 @@ Test command (what CI runs): `make ci`
 
 It runs the model's unit tests and the coefficient-table check, then two parts
 side by side. For the base: `signoff run signoff/ttdbf.toml --only
-lock,design,bench,mutants`, the flow through placement, `signoff run --early`
+lock,design,bench,mutants` (the mutants with the extra bench of the resets
+and the stop), the flow through placement, `signoff run --early`
 on the placed database, the floorplan and scan check with its fault run, and
 the four-state simulation. For the two-lane derivative: `signoff run
 signoff/ttdbf_lanes2.toml --only lock,design,bench,mutants` (the mutants with
-its added testbench), its synthesis and `signoff run --early` on its
+its two extra benches), its synthesis and `signoff run --early` on its
 synthesized netlist, and the mutant proofs with their fault run. CI of
 `02f671d` (clean clone, empty HOME) took 18 min 34 s.
 
