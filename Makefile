@@ -58,13 +58,13 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/place.settin
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/sram_clock.tcl flow/report.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(BUILD_DIR)/4_cts.log flow/cts.tcl
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/parasitics.tcl flow/extract.tcl constraints/ttdbf_flow_hold.sdc flow/sram_clock.tcl flow/guides.tcl flow/report.tcl \
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/macro_diodes.tcl flow/parasitics.tcl flow/extract.tcl constraints/ttdbf_flow_hold.sdc flow/sram_clock.tcl flow/guides.tcl flow/report.tcl \
   $(LAYER_RC) $(ROUTE_EXTRA) $(FLOW_COMMON)
 	$(OPENROAD) -log $(BUILD_DIR)/5_route.log flow/route.tcl
 
 # Repair on the extracted wires, then route again, in three rounds: each round extracts what the one before routed.
 # A round with nothing to repair writes its input unchanged.
-CLOSURE_DEPS = flow/closure.tcl flow/parasitics.tcl flow/extract.tcl flow/sram_clock.tcl constraints/ttdbf_flow_hold.sdc \
+CLOSURE_DEPS = flow/closure.tcl flow/macro_diodes.tcl flow/parasitics.tcl flow/extract.tcl flow/sram_clock.tcl constraints/ttdbf_flow_hold.sdc \
   flow/report.tcl $(LAYER_RC) $(FLOW_COMMON)
 $(BUILD_DIR)/5_closure_1.odb: $(BUILD_DIR)/5_route.odb $(CLOSURE_DEPS)
 	CLOSURE_INPUT=$< CLOSURE_NAME=5_closure_1 $(OPENROAD) -log $(BUILD_DIR)/5_closure_1.log flow/closure.tcl
@@ -194,7 +194,7 @@ check-floorplan-fault: $(BUILD_DIR)/3_place.odb
 	  grep -q "^CHECK $$check FAIL" $(BUILD_DIR)/fault/check.log || { echo "$$check was not caught"; exit 1; }; \
 	done
 
-ci-flow: check-floorplan check-floorplan-fault
+ci-flow: check-floorplan check-floorplan-fault antenna-gds-fault
 
 # SCAN SHIFT
 .PHONY: scan-shift scan-shift-fault
@@ -219,6 +219,29 @@ scan-shift-fault: $(SCAN_DB)
 	  test $$(grep -c "^SCAN_SHIFT chain $$chain .* FAIL$$" $(SCAN_DIR)/fault/scan_shift.log) -eq 2 || { echo "simulation missed chain $$chain"; exit 1; }; \
 	done
 	test $$(grep -c "^SCAN_SHIFT chain 7 .* PASS$$" $(SCAN_DIR)/fault/scan_shift.log) -eq 2 || { echo "the untouched chain 7 failed"; exit 1; }
+
+# GDS ANTENNA CHECK
+# The antenna rules on the final GDS, with the macros' own metal and gates (scripts/antenna_gds.sh).
+.PHONY: antenna-gds eco-antenna-gds antenna-gds-fault
+ANTENNA_THREADS ?= 4
+export ANTENNA_THREADS
+antenna-gds: $(BUILD_DIR)/6_final.gds
+	ANTENNA_GDS=$< ANTENNA_DB=$(BUILD_DIR)/6_final.odb ANTENNA_DIR=$(BUILD_DIR)/antenna_gds scripts/antenna_gds.sh
+eco-antenna-gds: $(ECO_DIR)/6_final.gds
+	ANTENNA_GDS=$< ANTENNA_DB=$(ECO_DIR)/6_final.odb ANTENNA_DIR=$(ECO_DIR)/antenna_gds scripts/antenna_gds.sh
+
+# The check must fail on a small layout (scripts/antenna_fault_gds.py) on its two gates without a diode on Metal1,
+# and must pass its gate whose diode joins on Metal1.
+ANTENNA_FAULT_DIR = build/antenna_fault
+antenna-gds-fault:
+	mkdir -p $(ANTENNA_FAULT_DIR)
+	python3 scripts/antenna_fault_gds.py $(ANTENNA_FAULT_DIR)/fault.gds
+	! ANTENNA_GDS=$(ANTENNA_FAULT_DIR)/fault.gds ANTENNA_TOP=antenna_fault ANTENNA_DIR=$(ANTENNA_FAULT_DIR) \
+	  scripts/antenna_gds.sh > $(ANTENNA_FAULT_DIR)/check.log
+	grep -q '^ANTENNA_GDS gate antenna_fault 0.065 0.500 Ant.b Metal1 ratio 307.7 FAIL$$' $(ANTENNA_FAULT_DIR)/check.log
+	grep -q '^ANTENNA_GDS gate antenna_fault 40.065 0.500 Ant.b Metal1 ratio 307.7 FAIL$$' $(ANTENNA_FAULT_DIR)/check.log
+	! grep -q '^ANTENNA_GDS gate antenna_fault 20.065 ' $(ANTENNA_FAULT_DIR)/check.log
+	grep -q '^ANTENNA_GDS gates_flagged 2 failed 2 ' $(ANTENNA_FAULT_DIR)/check.log
 
 # CONGESTION
 congestion: $(BUILD_DIR)/3_place.odb
@@ -331,6 +354,8 @@ signoff-base: finish views layout-image
 	$(MAKE) check-floorplan-fault || status=1; \
 	$(MAKE) view-check || status=1; \
 	$(MAKE) view-check-fault || status=1; \
+	$(MAKE) antenna-gds || status=1; \
+	$(MAKE) antenna-gds-fault || status=1; \
 	exit $$status
 
 # I/O ECO REVISION
@@ -339,7 +364,7 @@ signoff-base: finish views layout-image
 ECO_SDC = constraints/ttdbf_eco_func.sdc
 eco: $(ECO_DIR)/6_final.gds
 
-$(ECO_DIR)/5_route.odb: $(BUILD_DIR)/6_final.odb flow/eco_parasitics.tcl flow/eco.tcl $(ECO_SDC) $(FLOW_COMMON)
+$(ECO_DIR)/5_route.odb: $(BUILD_DIR)/6_final.odb flow/eco_parasitics.tcl flow/eco.tcl flow/macro_diodes.tcl $(ECO_SDC) $(FLOW_COMMON)
 	mkdir -p $(ECO_DIR)
 	BASE_DIR=$(BUILD_DIR) BUILD_DIR=$(ECO_DIR) $(OPENROAD) -log $(ECO_DIR)/5_eco_parasitics.log flow/eco_parasitics.tcl
 	BASE_DIR=$(BUILD_DIR) BUILD_DIR=$(ECO_DIR) $(OPENROAD) -log $(ECO_DIR)/5_eco.log flow/eco.tcl
@@ -389,6 +414,7 @@ eco-signoff: eco eco-views eco-layout-image
 	$(MAKE) check-eco || status=1; \
 	$(MAKE) check-eco-fault || status=1; \
 	$(MAKE) eco-view-check || status=1; \
+	$(MAKE) eco-antenna-gds || status=1; \
 	exit $$status
 
 # TWO-LANE DERIVATIVE

@@ -332,6 +332,9 @@ upsize_capacitance_drivers
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 split_fanout
+# A buffer that the repair put behind an SRAM output or in front of an SRAM input takes a diode beside it.
+source flow/macro_diodes.tcl
+macro_diodes
 report_misses repaired
 stamp repaired
 
@@ -385,6 +388,7 @@ while 1 {
   }
   repair_design -slew_margin 5 -cap_margin 5
   upsize_capacitance_drivers
+  macro_diodes
   lassign [changes $before_diodes] round_added round_resized
   set movable {}
   foreach name [concat $round_added $round_resized] {

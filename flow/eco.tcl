@@ -253,6 +253,10 @@ proc changed_cells {} {
 # Decap cells cleared one by one with dbInst_destroy around the changed cells, with a second legalization after a
 # failed one, left the filler placement reusing a logic cell that was still connected (DRT-0106 on
 # DECAP_ECO_0_373/A in route 6), so the stage no longer destroys cells itself between legalizations.
+# A cell that the ECO put behind an SRAM output or in front of an SRAM input takes a diode beside it
+# (flow/macro_diodes.tcl); on a base that has them all, none is added.
+source flow/macro_diodes.tcl
+macro_diodes
 set changed [changed_cells]
 set decaps_before 0
 foreach inst [$block getInsts] {

@@ -28,6 +28,13 @@ if {$failed || [regexp {WARNING|ERROR} $messages]} {
   error "$sdc_flow_hold does not read cleanly $error"
 }
 
+# MACRO PIN DIODES
+# Every SRAM input and every gate that an SRAM output drives gets a diode beside it (flow/macro_diodes.tcl).
+source flow/macro_diodes.tcl
+macro_diodes
+global_connect
+detailed_placement -max_displacement {1000 300}
+
 # Overflowed global-route cells from the congestion report, summed by direction and on a grid of 8 x 8 tiles.
 proc report_congestion {file} {
   set die [[ord::get_db_block] getDieArea]

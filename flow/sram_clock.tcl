@@ -27,11 +27,40 @@ proc remove_stage {buffer} {
   odb::dbNet_destroy $output
 }
 
+# The given pins and, for each of them, the nearest antenna diode on its net (flow/macro_diodes.tcl), so that a
+# stage put in front of an SRAM's clock pins takes their diodes along.
+proc with_diodes {pins} {
+  set found $pins
+  set taken {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] - px py
+    set best ""
+    set best_distance 0
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || [dict exists $taken [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      dict set taken [$best getName] 1
+      lappend found [sta::find_pin "[$best getName]/A"]
+    }
+  }
+  return $found
+}
+
 # Puts one buffer in front of the pins and keeps it if the error at the measured pins shrinks.
 proc try_stage {pins measured name} {
   set before [offset_error $measured]
   lassign [sta::pin_location [lindex $pins 0]] x y
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [with_diodes $pins] \
     -location [list [expr {1e6 * $x}] [expr {1e6 * $y}]] -buffer_name clkbuf_sram_$name -net_name clknet_sram_$name]]
   update_parasitics
   if {abs([offset_error $measured]) < abs($before)} {
@@ -115,7 +144,13 @@ proc stage_in_front {iterms} {
   if {$driver eq "NULL" || ![string match clkbuf_sram_* [[$driver getInst] getName]]} {
     return NULL
   }
-  if {[llength [$net getITerms]] != [llength $iterms] + 1 || [[$driver getInst] getName] eq "clkbuf_sram_root"} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      incr loads
+    }
+  }
+  if {$loads != [llength $iterms] + 1 || [[$driver getInst] getName] eq "clkbuf_sram_root"} {
     return NULL
   }
   return [$driver getInst]
