@@ -11,7 +11,8 @@
 # stages as before.
 #
 # macro_diodes adds what is missing and returns the number of diodes added; a second call on the same netlist adds
-# none. The callers legalize the new cells and connect their supplies.
+# none. It counts the pins whose diode lies more than 100 um from their spot (diodes_far). The callers legalize the
+# new cells and connect their supplies.
 
 set macro_diode_master sg13g2_antennanp
 # A diode of the net within this distance of the pin's spot counts as the pin's own.
@@ -34,6 +35,22 @@ proc macro_pin_spot {iterm} {
     set y [expr {[$macro yMax] + $gap}]
   }
   return [list $x $y]
+}
+
+# The nearest of the diodes to the spot, within reach (in DBU; -1 for any distance), or "".
+proc macro_diode_nearest {diodes spot reach} {
+  lassign $spot x y
+  set best ""
+  set best_distance 0
+  foreach diode $diodes {
+    lassign [$diode getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {($reach < 0 || $distance <= $reach) && ($best eq "" || $distance < $best_distance)} {
+      set best $diode
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 proc macro_diode_unique {base} {
@@ -236,9 +253,14 @@ proc macro_diodes {} {
     }
   }
 
-  # Each pin takes the nearest unused diode of its net within reach, or a new one at its spot.
+  # Each pin takes the nearest unused diode of its net within reach. A pin left without one takes the nearest unused
+  # diode of its net further away, which legalization pushed off its spot where the rows were full, and only a pin
+  # left without any gets a new diode at its spot. A diode of this script's that no pin takes goes while its net is
+  # over the fanout limit.
   set added 0
   set kept 0
+  set far 0
+  set removed 0
   dict for {net_name spots} $targets {
     set net [$block findNet $net_name]
     set diodes {}
@@ -247,21 +269,22 @@ proc macro_diodes {} {
         lappend diodes [$iterm getInst]
       }
     }
+    set unmatched {}
     foreach spot $spots {
-      lassign $spot x y
-      set best ""
-      set best_distance $reach
-      foreach diode $diodes {
-        lassign [$diode getLocation] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$distance <= $best_distance} {
-          set best $diode
-          set best_distance $distance
-        }
+      set best [macro_diode_nearest $diodes $spot $reach]
+      if {$best eq ""} {
+        lappend unmatched $spot
+        continue
       }
+      set diodes [lsearch -all -inline -not -exact $diodes $best]
+      incr kept
+    }
+    foreach spot $unmatched {
+      lassign $spot x y
+      set best [macro_diode_nearest $diodes $spot -1]
       if {$best ne ""} {
         set diodes [lsearch -all -inline -not -exact $diodes $best]
-        incr kept
+        incr far
         continue
       }
       set inst [odb::dbInst_create $block $master [macro_diode_unique macro_diode]]
@@ -269,6 +292,14 @@ proc macro_diodes {} {
       $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
       $inst setPlacementStatus PLACED
       incr added
+    }
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    foreach diode $diodes {
+      if {$loads <= 8} break
+      if {![string match macro_diode_* [$diode getName]]} continue
+      odb::dbInst_destroy $diode
+      incr loads -1
+      incr removed
     }
   }
   # A diode is a load against the fanout limit of 8, as any input pin. The nets of the SRAM pins and the nets that
@@ -286,6 +317,7 @@ proc macro_diodes {} {
       puts "MACRO_DIODES over_fanout $net_name $loads"
     }
   }
-  puts "MACRO_DIODES tie_cells_added $ties clock_nets_split $clocks diodes_added $added diodes_kept $kept"
+  puts "MACRO_DIODES tie_cells_added $ties clock_nets_split $clocks diodes_added $added diodes_kept $kept\
+    diodes_far $far diodes_removed $removed"
   return $added
 }
