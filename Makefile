@@ -461,6 +461,7 @@ level-signoff: finish views layout-image
 	$(MAKE) check-floorplan-fault || status=1; \
 	$(MAKE) view-check || status=1; \
 	$(MAKE) view-check-fault || status=1; \
+	$(MAKE) antenna-gds || status=1; \
 	python3 scripts/lane_coverage.py build/signoff/$(LEVEL)/coverage || status=1; \
 	$(MAKE) lane-coverage-fault || status=1; \
 	exit $$status

@@ -260,6 +260,12 @@ Keep-outs and antennas
   that cell is not in the LEF, and no input net has a diode inside. We
   recommend one ``sg13g2_antennanp`` at each block input on the chip's side,
   as the kit's own antenna deck passes nets that only a higher metal joins.
+* Inside the block, each SRAM input has a diode beside its pin, and so has
+  each gate that an SRAM output drives (``flow/macro_diodes.tcl``). The
+  final GDS of each revision is checked with a copy of the kit's antenna
+  deck that counts a driver or diode only from the metal that joins it
+  (``make antenna-gds``, ``make eco-antenna-gds``); its result is in the
+  README.
 
 Clocks
 ------
@@ -439,11 +445,12 @@ corner for the workload, in both revisions (route_6).
 Fill and density
 ----------------
 
-* The block's fill is standard cells only. The base carries 116,348 decap
-  cells (``sg13g2_decap_4`` and ``sg13g2_decap_8``) and 38,195 fill cells
-  (``sg13g2_fill_1`` and ``sg13g2_fill_2``), beside 272 antenna diodes
-  (route_6). The I/O revision has 116,344 decap cells, 38,221 fill cells and
-  the same diodes. The block has no metal fill and no Activ or GatPoly fill.
+* The block's fill is standard cells only. The base carries 119,633 decap
+  cells (``sg13g2_decap_4`` and ``sg13g2_decap_8``) and 38,909 fill cells
+  (``sg13g2_fill_1`` and ``sg13g2_fill_2``), beside 3,492 antenna diodes,
+  3,209 of them at the SRAMs (route_14). The I/O revision has 119,632 decap
+  cells, 38,931 fill cells and 3,494 diodes. The block has no metal fill and
+  no Activ or GatPoly fill.
 * The chip's fill must bring Activ, GatPoly, Metal1 to Metal5 and TopMetal1
   to the kit's density rules over the block's area.
 * The block's DRC passed without the density rules (route_6: density not

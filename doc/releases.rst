@@ -567,6 +567,17 @@ them. Route_13 laid the base out again with the mends and signed off the base
 at 49.4 mW and its I/O revision (``runs/route_13.rst``), and its figures
 replace route_12's in ``runs/signoff.csv``.
 
+Release 1.2 also puts an antenna diode beside every SRAM input and every
+gate that an SRAM output drives (``flow/macro_diodes.tcl``). The I/O
+revision of route_13 broke the cumulative metal rule on two tie nets into
+SRAM inputs, measured on its GDS with the macros' own metal and gates, which
+the sign-off command's antenna check does not see. A copy of the kit's
+antenna deck that counts a driver or diode only from the metal that joins
+it now runs on each final GDS (``make antenna-gds``). Route_14 laid the base
+out again with the diodes and signed off the base and its I/O revision
+(``runs/route_14.rst``), and its figures replace route_13's in
+``runs/signoff.csv``.
+
 The derivative of release 1.2 stopped in global routing in route_12, before
 the mends, and the release run and the tag ``v1.2`` wait for it. The open
 items are listed in the README.

@@ -290,10 +290,21 @@ until the stage that measures them.
      - 0 (sign-off DRC)
      - base 70,420 cells, 49.36 mW
      - route_13.rst
+   * - route_14
+     - 5e6683f
+     - diodes at the SRAM pins, base and I/O revision, --record; SIGNOFF PASS both; GDS antenna check
+     - +0.116 base
+     - 0
+     - +0.067 base
+     - 0
+     - 0 (sign-off DRC)
+     - base 74,059 cells, 49.49 mW
+     - route_14.rst
 
-``runs/signoff.csv`` holds the main figures of route_13 for the base and the
-I/O revision, and of lanes2_route_2 for the derivative. Before route_13 it
-held route_12's for both revisions, and before route_12 route_6's; route_7 wrote those rows again
+``runs/signoff.csv`` holds the main figures of route_14 for the base and the
+I/O revision, and of lanes2_route_2 for the derivative. Before route_14 it
+held route_13's for both revisions, before route_13 route_12's, and before
+route_12 route_6's; route_7 wrote those rows again
 byte-identical, and route_10's release runs passed record against the file
 for all three levels. It is written by
 ``signoff run --record`` on each configuration and is not edited by hand.
