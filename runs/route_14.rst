@@ -175,7 +175,9 @@ THREADS=4``, from 05:02 UTC:
 
 Sign-off counts 0 added (diodes are not counted), 0 removed, 8 resized and
 38 moved, 0.062% of the placed cells. The ECO check (share 0.063%) and its
-fault run and the view check passed. ``make eco-antenna-gds`` (25 min):
+fault run and the view check passed. ``make eco-antenna-gds``, run on its
+own (25 min) and again inside ``make eco-signoff`` (which took 1 h 20 min in
+all), gave the same result both times:
 
 ::
 

@@ -116,7 +116,7 @@ Open, each listed in `signoff/pending` where it is a miss:
   6 and 7 (`lanes2_route`, `runs/route_12.rst`). It is not signed off at
   this commit, and its power is not measured. Its RTL has the mends, and its
   bench, mutants, synthesis and early run pass in CI, but it was not laid
-  out again.
+  out again, so its layout has no SRAM diodes and no GDS antenna check.
 * Two mutant survivors differ at the ports within what the interface
   specification allows, so no bench written from it catches them
   (`mutant_proofs`): base mutant 109 moves the cycle in which
@@ -182,7 +182,8 @@ fault run of the GDS antenna check, and the four-state simulation. For the two-l
 signoff/ttdbf_lanes2.toml --only lock,design,bench,mutants` (the mutants with
 its two extra benches), its synthesis and `signoff run --early` on its
 synthesized netlist, and the mutant proofs with their fault run. CI of
-`5e6683f` (clean clone, empty HOME) took 20 min 24 s.
+`5f2a4f1` (clean clone, empty HOME) took 23 min 14 s, beside a GDS antenna
+check.
 
 `make -k -j2 signoff` rebuilds every level from a clean checkout to GDS and
 views, and runs for each the whole sign-off command and the project's
